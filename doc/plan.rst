@@ -1,0 +1,282 @@
+Flow-telemetry export engine: specification
+===========================================
+
+The engine packs merged flow records into IPFIX messages over UDP/IPv4 and
+hands them to the injection port. It is built in two levels. The top,
+``flow_exporter``, takes four 256-bit record streams, steers each word to one
+of eight copies of the hardened slice ``export_slice``, and arbitrates the
+slices' export queues onto one 256-bit export bus. A slice owns four
+collectors, compacts each record's selected bytes, appends them to its
+collector's message in SRAM, and drains finished messages into a two-clock
+export queue. What is seen at the ports is specified in the interface
+document (*Interface of the flow-telemetry export engine*); this document
+describes how the engine is built and why.
+
+Clocks and modes
+----------------
+
+========== ============ ============= ============= ============================================
+Clock      Func period  Shift period  Uncertainty   Domain
+                                      setup / hold
+========== ============ ============= ============= ============================================
+clk_core   1.000 ns     5.0 ns        30 / 10 ps    ingress, distributor, slice datapath, drain,
+                                                    queue write side
+clk_inj    1.280 ns     5.0 ns        38 / 10 ps    queue read side, export arbiter, export bus
+========== ============ ============= ============= ============================================
+
+The two clocks are asynchronous. The only crossings are inside each slice's
+export queue. In ``shift`` mode ``scan_en`` is 1, both clocks run at 200 MHz
+and every clock gate is open through its test enable.
+
+The export bus carries 256 bits at 781.25 MHz, which is 200 Gb/s.
+
+Resets
+~~~~~~
+
+Each asynchronous reset input goes through a two-flop synchronizer in
+``reset_sync``, is stretched to 24 cycles after its release, and is then
+distributed through pipeline flops as a synchronous, active-high reset. No
+flop has an asynchronous reset, because no ASAP7 scan flop has one. The
+stretch covers the top's three record stages, the slice's own reset flop and
+input stage, and the credit loop, so ``rec<n>_ready`` rises only when every
+stage behind the port has left reset.
+
+A core reset clears all core-side state except the export queues' committed
+pointers (see the export queue below). An inject reset clears the export
+arbiter and both sides of every export queue through a handshake, so that
+no Gray pointer is seen to jump.
+
+Record pipeline
+---------------
+
+A record needs nine core cycles from acceptance to the write of its bytes,
+against the specification's bound of ten. Cycle 0 is the cycle in which the
+top port accepts it.
+
+===== ============================================================= ==========
+Cycle Stage                                                         Where
+===== ============================================================= ==========
+1     ingress skid register                                         top
+2     round-robin choice, 4:1 mux, steer register                   top
+3     flight register                                               top
+4     slice input register; issue decision, template SRAM address  slice
+5     template SRAM read, output registered                         slice
+6     prefix counts of the mask; offset advance; close decision    slice
+7     crossbar: compacted bytes, rotated to the collector's offset slice
+8     merge into the residue word                                   slice
+9     buffer write of a completed word; lane sums                  slice
+10    checksum accumulate; close marker completes                  slice
+===== ============================================================= ==========
+
+A record whose template differs from the collector's open set first sends a
+set-header slot down the pipeline, one cycle ahead of it, so such a record
+is stored in cycle 10. This is the only case that uses the spare cycle.
+
+Slice: ``export_slice``
+-----------------------
+
+Issue (cycle 4)
+~~~~~~~~~~~~~~~
+
+``slice_ingress`` registers the slice's input port and holds an eight-entry
+FIFO, bypassed when empty, which covers the top's credit loop. The word at
+the FIFO head is decoded in cycle 4 and, if nothing holds it, leaves the
+FIFO and returns a credit (``rec_credit``). It is either a configuration
+packet or a record.
+
+A record to an invalid collector or template is dropped here. A record to
+collector *c* is held while any of these is true:
+
+* a header commit for any collector is waiting;
+* collector *c* has no filling half and no free half;
+* *c*'s other half is not free and the record might close *c*'s message:
+  the committed byte count of *c*, plus 36 bytes for each slot of *c* in
+  cycles 5 and 6 and for this record, would exceed 1,024, or *c*'s set
+  count plus those slots would exceed 4;
+* the drain is reading and this is an odd cycle (see the message buffer).
+
+The third rule is conservative: it lets a close happen at cycle 6 only when
+the other half is already free, so the pipeline behind the issue stage
+never stalls. A record whose template differs from the template last issued
+to its collector is issued as two slots: a set-header slot and then the
+record.
+
+A configuration packet is handled here. A template write writes the
+template SRAM in its slot and updates the template's valid bit. A header
+part 0 goes to the staging register. A header part 1 whose collector
+matches the staging register starts a commit: a flush request for the
+collector, then a wait until both halves are free and no slot of the
+collector is in flight, then one cycle that loads the header, timeout, valid
+bit and sequence number. A flush sets the collector's flush request.
+
+Offset and close (cycle 6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``offset_tracker`` keeps, per collector, the filling half, the byte count of
+the open message (62 plus the bytes appended), the set count, the open set's
+template ID, each set's start position and length, the record count, and the
+inactivity timer. The template SRAM delivers the record's mask, length and
+ID at the start of cycle 6. The byte count advances by the length, and the
+new offset (byte count modulo 32) and word pointer are registered for cycle
+8, together with their decoded byte-select masks in replicated flops, so
+that no flop drives more than about 32 of the 256 merge multiplexers.
+
+Every close is decided here, so no slot that already holds an offset can
+land in a closed half:
+
+* A set-header slot closes the message when the set header and the record
+  would not fit, or when four sets are open; otherwise it appends 4 bytes.
+  In an empty message it only records the first set's template.
+* A record closes the message ahead of itself when it would not fit. It
+  then becomes the first record of the next message, in the other half.
+* A flush request or an expired timer closes a message with at least one
+  record, in a cycle whose slot does not belong to that collector, and only
+  while the other half is free; otherwise it waits.
+
+A close sends a close marker down the pipeline with its slot. At close the
+byte count, set count, set positions and lengths, first set ID and the
+record count before the message are copied into the collector's snapshot.
+Only one half per collector can be closed at a time, since a close needs the
+other half free, so one snapshot per collector is enough.
+
+Compaction, rotation and merge (cycles 6 to 8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``byte_compactor`` forms the prefix count of each mask bit in cycle 6 and,
+in cycle 7, selects for each output byte *j* the record byte whose prefix
+count is *j*. ``byte_rotator`` rotates the compacted bytes left by the
+collector's offset. A set-header slot produces the 4 bytes
+``{0x01, ID, 0x00, 0x00}`` instead. The rotation can be merged into the
+crossbar's select (byte *j* of the rotated word takes the record byte whose
+prefix count plus offset is *j* modulo 32), which saves a stage of
+multiplexers on a wire-bound block.
+
+``collector_merge`` holds each collector's residue word. In cycle 8 every
+byte of the residue is either kept, replaced by the rotated byte, or
+cleared, by the per-byte select masks from cycle 6. When the slot completes
+the word (offset plus length reaches 32), the completed word goes to the
+buffer write in cycle 9 and the residue keeps only the bytes that spilled
+over, the rest zero. A record with a close marker ahead of it moves the old
+residue into the collector's closing-residue register, and merges into the
+seed word instead: header bytes 32 to 61 in lanes 0 to 29, zero above. A
+residue whose offset is 0 is empty and is never written.
+
+The closing-residue register (256 bits per collector) holds the closed
+message's last, partial word until the drain has sent it. Without it the
+next message's first record would overwrite the word before the drain reads
+it.
+
+Checksum (cycles 9 and 10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot's rotated bytes, with zeros outside the slot's own bytes, are
+summed as sixteen 16-bit lanes. Words are 32-byte aligned in the message, so
+a lane's byte order matches the message's. The lane sum is added to the
+collector's running ones' complement sum in cycle 10. When a close marker
+reaches cycle 10, every earlier slot's bytes are in the running sum and
+every completed word is in the buffer: the sum is copied into the snapshot,
+the running sum restarts with the marker's own slot, and the closed half is
+handed to the drain. The running sum covers the records and the set headers
+appended after the first, with their lengths as zero; the drain adds the
+rest.
+
+Message buffer
+~~~~~~~~~~~~~~
+
+``message_buffer`` joins two 256x128 macros side by side as one 256-bit
+word, byte lanes 0 to 15 in the west macro and 16 to 31 in the east one.
+Each collector has 64 words: two halves of 32 words (1 KB). The address is
+collector, half and word number. Word 0 of a half is never written, because
+it is the header. Appends write in cycle 9 and have the port whenever they
+need it. While the drain is reading, the issue stage sends slots only in
+even cycles, so cycle-9 writes fall in even cycles and the drain reads in
+odd ones. Five or six collectors use a second pair of macros, selected by
+the top address bit.
+
+Drain
+~~~~~
+
+``drain_engine`` takes closed halves in closing order from a FIFO of
+``COLLECTORS`` entries. For each it first computes, over a few cycles, the
+message length, the IPv4 header checksum and the UDP checksum (the running
+sum from the snapshot, plus the header's fixed words, the pseudo-header,
+the lengths, export time, sequence number and set headers). It then writes
+the message into the export queue word by word: word 0 from the header
+register with bytes 16-17 and 24-25 filled in; words 1 on from the buffer;
+the last partial word from the closing-residue register; bytes 38-61 and
+each later set header's length bytes are patched as they pass. After the
+last word it writes the message's descriptor into the queue and frees the
+half. If the queue is full it waits. If the queue's inject side is being
+reset, it stops and restarts the same message from word 0 once the queue
+has been cleared.
+
+Export queue
+~~~~~~~~~~~~
+
+``export_queue`` holds four 64x64 register files side by side as one
+256-bit, 64-word queue, written on ``clk_core`` and read on ``clk_inj``, and
+a descriptor FIFO (word count and last-word bytes) of eight entries in
+flops. Word and descriptor pointers cross in Gray code through two-flop
+synchronizers. The descriptor is written after the message's last word, so
+the inject side only ever sees whole messages.
+
+On the inject side, each complete descriptor is announced once to the
+arbiter (``queue_pending`` with ``queue_words``) while an announcement
+credit is held. Each ``queue_credit`` reads the next word, which leaves the
+slice three inject cycles later with its start and end flags.
+
+A core reset leaves the committed pointers (the end of the last message
+whose descriptor was written) alone and rewinds the drain's write pointer to
+them. An inject reset raises a clear request, synchronized to the core side,
+which clears the core-side pointers, stops the drain and answers with an
+acknowledge. The inject side stays held until the acknowledge has been seen
+and then withdrawn, one full handshake, so both sides restart from zero
+together however short the reset pulse was.
+
+Top: ``flow_exporter``
+----------------------
+
+``record_ingress`` (one per stream) is a two-entry skid buffer under the
+stream's pins, so ``rec<n>_ready`` comes from a flop. It decodes the kind
+and target, drops what the interface document says is dropped, and passes
+export-time packets to ``top_config``.
+
+``record_distributor`` has, for each slice, a round-robin choice among the
+streams whose head word targets that slice, a 4:1 multiplexer, a credit
+counter (8 credits) and two register stages, the steer register and the
+flight register. A stream's head word can go only to its own slice; up to
+four slices each take one word in the same cycle.
+
+``top_config`` holds the export time and sends it to every slice through a
+register per column.
+
+``export_arbiter`` runs on ``clk_inj``. It keeps a four-entry FIFO of
+announced message lengths for each slice, grants whole messages round-robin
+among slices with an entry, and sends the granted slice one
+``queue_credit`` for each word of the message in consecutive cycles while
+its output FIFO has room for every word already asked for. The next grant
+follows the last credit of the previous message directly. Credits and words
+pass through register stages along the north band, the same number from
+every slice, so words arrive in the order they were asked for. The output
+FIFO's head flops drive ``exp_*``.
+
+``reset_sync`` (one per clock) synchronizes, stretches and distributes a
+reset.
+
+Memories
+--------
+
+============================ ========= ===== ============= ===============================
+Macro                        Per slice Total Size (um)     Use
+============================ ========= ===== ============= ===============================
+``fakeram_32x46``            1         8     6.08 x 11.2   template table
+``fakeram_256x128``          2         16    16.72 x 84.0  message buffer
+``fakeregfile_64x64``        4         32    8.36 x 28.0   export queue
+============================ ========= ===== ============= ===============================
+
+Each macro sits behind a wrapper (``sram_32x46``, ``sram_256x128``,
+``regfile_64x64``). The simulation models of the three macros are the
+project's own, because the kit's register file model has the wrong ports and
+the kit's RAM models merge a write into the old word. The macros' Liberty is
+a single typical view, so timing through them carries a 10% derate and is an
+estimate.
