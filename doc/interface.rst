@@ -237,20 +237,29 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_inj_n`` are asynchronous and active low, and are
-synchronized inside. Power-on asserts both together.
+synchronized inside with flops that have no asynchronous reset. A reset
+pulse must therefore last at least two cycles of its clock. Power-on asserts
+both together. A reset takes effect six cycles of its clock after the input
+falls (two synchronizer stages, the stretch register, two distribution
+stages and the port flop), and ends 24 cycles after the synchronizer
+releases it.
 
 * Core reset clears every template and collector valid bit, the staging
   register, every collector's open and closed messages and the sequence
-  numbers. Messages that were filling or draining are lost. Messages whose
+  numbers. Messages that were filling or draining are lost, and so are words
+  accepted in the six cycles before the reset takes effect. Messages whose
   last word had already entered an export queue are still sent whole.
-  ``rec<n>_ready`` is low from the assertion until 24 core cycles after the
-  synchronized release, when every stage behind the ports has left reset,
-  and no word is accepted before.
-* Inject reset takes ``exp_valid`` low in the next inject cycle and drops
-  every message waiting in the export queues, including the one on the bus.
-  The slices hold the messages that were closed or draining and send them
-  again from their first word once the queues have been cleared. No message
-  is sent in part, and none twice.
+  ``rec<n>_ready`` falls when the reset takes effect, at the same edge as the
+  stages behind the port, and rises 24 core cycles after the synchronized
+  release, when every stage behind the port has left reset. No word is
+  accepted in between.
+* Inject reset takes ``exp_valid`` low when it takes effect and drops every
+  message waiting in the export queues. A message on the bus at that moment
+  ends without its last word, and so without ``exp_eop``; the injection
+  port, which shares the inject reset, discards it. The slices keep the
+  messages that were closed or draining and send them again from their first
+  word once the queues have been cleared. No other message is sent in part,
+  and none twice.
 
 After either reset ends, the first word can be accepted (or sent) in the
 first cycle in which ready is high.
