@@ -258,8 +258,10 @@ releases it.
   ends without its last word, and so without ``exp_eop``; the injection
   port, which shares the inject reset, discards it. The slices keep the
   messages that were closed or draining and send them again from their first
-  word once the queues have been cleared. No other message is sent in part,
-  and none twice.
+  word once the queues have been cleared. A message whose last word enters
+  its queue while the reset is still reaching the core side (a few cycles)
+  counts as queued and is dropped. No other message is sent in part, and
+  none twice.
 
 After either reset ends, the first word can be accepted (or sent) in the
 first cycle in which ready is high.
