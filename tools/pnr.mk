@@ -1,0 +1,69 @@
+# Place and route with laypnr through global placement, and the slice's
+# abstract and timing views for the top. Stage scripts are in flow/.
+
+PNR ?= laypnr
+PNR_THREADS ?= 4
+PNR_BUILD ?= build
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+SLICE_NETLIST ?= build/export_slice/synth/export_slice.v
+TOP_NETLIST ?= build/flow_exporter/synth/flow_exporter.v
+
+SLICE_PNR := $(PNR_BUILD)/export_slice/pnr
+TOP_PNR := $(PNR_BUILD)/flow_exporter/pnr
+SLICE_VIEWS := $(PNR_BUILD)/export_slice/views
+SLICE_LEF := $(SLICE_VIEWS)/export_slice.lef
+SLICE_LIB := $(SLICE_VIEWS)/export_slice_slow.lib
+
+# Each stage depends on a content stamp of the scripts it reads (see the
+# Makefile), so only the stages whose scripts changed are redone.
+PNR_OPEN := flow/common/platform.tcl flow/common/open.tcl flow/export_slice/settings.tcl \
+	flow/flow_exporter/settings.tcl $(PNR_HOOKS) tools/pnr.mk
+SLICE_OPEN := $(PNR_OPEN) $(wildcard constraints/export_slice.*.sdc)
+TOP_OPEN := $(PNR_OPEN) $(wildcard constraints/flow_exporter.*.sdc)
+STAMP_slice_1 := $(call stamp,slice-1,$(SLICE_OPEN) flow/export_slice/floorplan.tcl flow/common/scan.tcl flow/common/pins.tcl)
+STAMP_slice_2 := $(call stamp,slice-2,$(SLICE_OPEN) flow/common/scan_swap.tcl flow/common/scan.tcl)
+STAMP_slice_3 := $(call stamp,slice-3,$(SLICE_OPEN) flow/export_slice/pdn.tcl)
+STAMP_slice_4 := $(call stamp,slice-4,$(SLICE_OPEN) flow/common/place.tcl)
+STAMP_slice_views := $(call stamp,slice-views,$(SLICE_OPEN) flow/export_slice/views.tcl)
+STAMP_top_1 := $(call stamp,top-1,$(TOP_OPEN) flow/flow_exporter/floorplan.tcl flow/common/pins.tcl)
+STAMP_top_2 := $(call stamp,top-2,$(TOP_OPEN) flow/common/scan_swap.tcl flow/common/scan.tcl)
+STAMP_top_3 := $(call stamp,top-3,$(TOP_OPEN) flow/flow_exporter/pdn.tcl)
+STAMP_top_4 := $(call stamp,top-4,$(TOP_OPEN) flow/common/place.tcl)
+
+# $(call pnr_stage,LEVEL,OUT,VARIABLES,SCRIPT): one session, log in OUT.log
+pnr_stage = @mkdir -p $(dir $(2)) && echo "pnr $(2)" && \
+	LEVEL=$(1) OUT=$(2) PNR_HOOKS=$(PNR_HOOKS) $(3) \
+	$(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(2).log $(4) > /dev/null \
+	|| { tail -30 $(2).log; exit 1; }
+
+# Slice
+$(SLICE_PNR)/1_floorplan.odb: $(SLICE_NETLIST) $(STAMP_slice_1)
+	$(call pnr_stage,export_slice,$(basename $@),NETLIST=$<,flow/export_slice/floorplan.tcl)
+$(SLICE_PNR)/2_scan.odb: $(SLICE_PNR)/1_floorplan.odb $(STAMP_slice_2)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$<,flow/common/scan_swap.tcl)
+$(SLICE_PNR)/3_pdn.odb: $(SLICE_PNR)/2_scan.odb $(STAMP_slice_3)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$<,flow/export_slice/pdn.tcl)
+$(SLICE_PNR)/4_place.odb: $(SLICE_PNR)/3_pdn.odb $(STAMP_slice_4)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$<,flow/common/place.tcl)
+
+# Slice views, one corner a session, from the constraints without port drivers
+$(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_PNR)/4_place.odb $(STAMP_slice_views)
+	$(call pnr_stage,export_slice,$(basename $(SLICE_LIB)),IN_DB=$< CORNER=slow NO_PORT_DRIVERS=1 ABSTRACT=$(SLICE_LEF),flow/export_slice/views.tcl)
+$(SLICE_VIEWS)/export_slice_%.lib: $(SLICE_PNR)/4_place.odb $(STAMP_slice_views)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< CORNER=$* NO_PORT_DRIVERS=1,flow/export_slice/views.tcl)
+
+# Top
+TOP_VIEWS := SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) $(STAMP_top_1)
+	$(call pnr_stage,flow_exporter,$(basename $@),NETLIST=$< $(TOP_VIEWS),flow/flow_exporter/floorplan.tcl)
+$(TOP_PNR)/2_scan.odb: $(TOP_PNR)/1_floorplan.odb $(STAMP_top_2)
+	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(TOP_VIEWS),flow/common/scan_swap.tcl)
+$(TOP_PNR)/3_pdn.odb: $(TOP_PNR)/2_scan.odb $(STAMP_top_3)
+	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(TOP_VIEWS),flow/flow_exporter/pdn.tcl)
+$(TOP_PNR)/4_place.odb: $(TOP_PNR)/3_pdn.odb $(STAMP_top_4)
+	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(TOP_VIEWS),flow/common/place.tcl)
+
+.PHONY: pnr-export_slice views-export_slice pnr-flow_exporter
+pnr-export_slice: $(SLICE_PNR)/4_place.odb
+views-export_slice: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/export_slice_typical.lib $(SLICE_VIEWS)/export_slice_fast.lib
+pnr-flow_exporter: $(TOP_PNR)/4_place.odb
