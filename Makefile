@@ -20,6 +20,7 @@ STAMP_synth_export_slice := $(call stamp,synth-export_slice,$(RTL_FILES) tools/s
 STAMP_synth_flow_exporter := $(call stamp,synth-flow_exporter,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/flow_exporter.*.sdc))
 
 include tools/tools.mk
+include tools/pnr.mk
 
 .PHONY: all
 all: synth

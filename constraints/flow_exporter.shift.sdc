@@ -1,0 +1,15 @@
+# flow_exporter, scan shift at 200 MHz
+
+set clk_core_period 5000
+set clk_inj_period 5000
+set sdc_dir [file dirname [info script]]
+source $sdc_dir/flow_exporter.clocks.sdc
+
+# Shift
+# The tester holds scan_en high for the whole shift, so every flop takes SI
+# and every clock gate is open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+source $sdc_dir/flow_exporter.drive.sdc
+
+source $sdc_dir/flow_exporter.ports.sdc

@@ -1,0 +1,123 @@
+# flow_exporter floorplan: outline from the slices, slice placement, taps, pins
+
+source flow/common/open.tcl
+source flow/common/pins.tcl
+
+# Slices by query
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "export_slice"} {
+        regexp {([0-9]+)$} [$inst getName] -> index
+        lappend slices [list $index $inst]
+    }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] { lindex $entry 1 }]
+if {[llength $slices] != 8} {
+    error "expected 8 export_slice instances, found [llength $slices]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+
+# Outline
+# Two rows of four slices, the north band above them. The column channel is
+# the largest step under the limit on which slices keep the top's M5 tracks
+# (0.432 um). The row channel puts the north row on the supply strap pitch,
+# so both rows' M6 pins line up with the band's straps. The die then takes
+# its aspect ratio by a wider band, or by strips at the sides.
+set m $top(core_margin)
+set channel_x [expr {floor($top(slice_channel) / 0.432) * 0.432}]
+set row_pitch [expr {floor(($slice_height + $top(slice_channel)) / $top(strap_pitch)) * $top(strap_pitch)}]
+set channel_y [expr {$row_pitch - $slice_height}]
+set array_width [expr {4 * $slice_width + 3 * $channel_x}]
+set array_height [expr {2 * $slice_height + $channel_y}]
+set core_width $array_width
+set core_height [expr {ceil(($array_height + $top(band_height)) / 0.54) * 0.54}]
+set want_height [expr {($core_width + 2 * $m) / $top(die_aspect) - 2 * $m}]
+if {$want_height >= $core_height} {
+    set core_height [expr {max($core_height, round($want_height / 0.54) * 0.54)}]
+} else {
+    set want_width [expr {($core_height + 2 * $m) * $top(die_aspect) - 2 * $m}]
+    set core_width [expr {$array_width + 2 * ceil(($want_width - $array_width) / 2 / 0.432) * 0.432}]
+}
+set side [expr {($core_width - $array_width) / 2}]
+set die_width [expr {$core_width + 2 * $m}]
+set die_height [expr {$core_height + 2 * $m}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $top(min_routing_layer)-$top(max_routing_layer)
+puts [format "outline: die %.3f x %.3f um (%.3f:1), band %.2f um, channels %.3f and %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] \
+    [expr {$core_height - $array_height}] $channel_x $channel_y]
+
+# Slices
+# u_slice_0 to 3 form the north row from west to east, 4 to 7 the south row,
+# all upright so that their pins face the band.
+set halo_dbu [expr {round($top(slice_halo) * $dbu)}]
+for {set index 0} {$index < 8} {incr index} {
+    set inst [lindex $slices $index]
+    set column [expr {$index % 4}]
+    set row [expr {$index < 4 ? 1 : 0}]
+    set x [expr {$m + $side + $column * ($slice_width + $channel_x)}]
+    set y [expr {$m + $row * ($slice_height + $channel_y)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus LOCKED
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+
+# Column channels
+# Rows there would be too short for taps and the channels carry only wires,
+# so their rows are removed. The channel between the rows keeps its rows for
+# the repeaters of the south row.
+set array_top [expr {round(($m + $array_height) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $array_top} continue
+    for {set column 0} {$column < 3} {incr column} {
+        set x [expr {round(($m + $side + ($column + 1) * $slice_width + $column * $channel_x) * $dbu)}]
+        if {[$box xMin] >= $x && [$box xMax] <= $x + round($channel_x * $dbu)} {
+            odb::dbRow_destroy $row
+            break
+        }
+    }
+}
+tapcell -distance $top(tap_distance) -tapcell_master $tap_master \
+    -halo_width_x $top(slice_halo) -halo_width_y $top(slice_halo)
+
+# North pins
+# The flow cache's and the injection port's order, west to east, bit 0 first.
+set north_pins {}
+for {set stream 0} {$stream < 4} {incr stream} {
+    lappend north_pins rec${stream}_valid {*}[bus_bits rec${stream}_data 256] \
+        {*}[bus_bits rec${stream}_meta 16] rec${stream}_ready
+}
+lappend north_pins exp_valid {*}[bus_bits exp_data 256] exp_sop exp_eop {*}[bus_bits exp_empty 5] exp_ready
+place_pin_row $north_pins north $m [expr {$die_width - $m}] $top(pin_layer)
+
+# South pins
+# Each column's scan chains under that column, clocks, resets and the top's
+# own chains in the middle.
+set middle [expr {$die_width / 2}]
+for {set column 0} {$column < 4} {incr column} {
+    set chains {}
+    foreach index [list $column [expr {$column + 4}]] {
+        for {set chain 0} {$chain < 9} {incr chain} {
+            set bit [expr {$index * 9 + $chain}]
+            lappend chains "scan_in\[$bit\]" "scan_out\[$bit\]"
+        }
+    }
+    set x [expr {$m + $side + $column * ($slice_width + $channel_x) + $slice_width / 2}]
+    place_pin_row $chains south [expr {$x - 15.0}] [expr {$x + 15.0}] $top(pin_layer)
+}
+set control_pins {clk_core rst_core_n scan_en clk_inj rst_inj_n}
+for {set bit 72} {$bit < 78} {incr bit} {
+    lappend control_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set x [expr {$m + $side + 2 * $slice_width + 1.5 * $channel_x}]
+place_pin_row $control_pins south [expr {$x - 5.0}] [expr {$x + 5.0}] $top(pin_layer)
+pnr_hook floorplan
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def

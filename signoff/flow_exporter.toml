@@ -1,0 +1,34 @@
+# flow_exporter: sign-off configuration of the top level
+include = "signoff/flow_exporter.limits.toml"
+design = "designs/flow_exporter.json"
+
+[files]
+synth = "build/flow_exporter/synth/flow_exporter.v"
+def = "build/flow_exporter/final/flow_exporter.def"
+gds = "build/flow_exporter/final/flow_exporter.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flow_exporter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flow_exporter.shift.sdc"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/macros/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "export_slice"
+lef = "build/export_slice/views/export_slice.lef"
+gds = "build/export_slice/final/export_slice.gds"
+lib = { slow = "build/export_slice/views/export_slice_slow.lib", fast = "build/export_slice/views/export_slice_fast.lib", typical = "build/export_slice/views/export_slice_typical.lib" }
