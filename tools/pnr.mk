@@ -1,5 +1,5 @@
-# Place and route with laypnr through global placement, and the slice's
-# abstract and timing views for the top. Stage scripts are in flow/.
+# Place and route with laypnr through placement and scan stitching, and the
+# slice's abstract and timing views for the top. Stage scripts are in flow/.
 
 PNR ?= laypnr
 PNR_THREADS ?= 4
@@ -24,11 +24,15 @@ STAMP_slice_1 := $(call stamp,slice-1,$(SLICE_OPEN) flow/export_slice/floorplan.
 STAMP_slice_2 := $(call stamp,slice-2,$(SLICE_OPEN) flow/common/scan_swap.tcl flow/common/scan.tcl)
 STAMP_slice_3 := $(call stamp,slice-3,$(SLICE_OPEN) flow/export_slice/pdn.tcl)
 STAMP_slice_4 := $(call stamp,slice-4,$(SLICE_OPEN) flow/common/place.tcl)
+STAMP_slice_5 := $(call stamp,slice-5,$(SLICE_OPEN) flow/common/scan_stitch.tcl)
 STAMP_slice_views := $(call stamp,slice-views,$(SLICE_OPEN) flow/export_slice/views.tcl)
 STAMP_top_1 := $(call stamp,top-1,$(TOP_OPEN) flow/flow_exporter/floorplan.tcl flow/common/pins.tcl)
 STAMP_top_2 := $(call stamp,top-2,$(TOP_OPEN) flow/common/scan_swap.tcl flow/common/scan.tcl)
 STAMP_top_3 := $(call stamp,top-3,$(TOP_OPEN) flow/flow_exporter/pdn.tcl)
 STAMP_top_4 := $(call stamp,top-4,$(TOP_OPEN) flow/common/place.tcl)
+STAMP_top_5 := $(call stamp,top-5,$(TOP_OPEN) flow/common/scan_stitch.tcl)
+STAMP_slice_check := $(call stamp,slice-check,$(SLICE_OPEN) flow/common/check_place.tcl)
+STAMP_top_check := $(call stamp,top-check,$(TOP_OPEN) flow/common/check_place.tcl)
 
 # $(call pnr_stage,LEVEL,OUT,VARIABLES,SCRIPT): one session, log in OUT.log
 pnr_stage = @mkdir -p $(dir $(2)) && echo "pnr $(2)" && \
@@ -45,11 +49,13 @@ $(SLICE_PNR)/3_pdn.odb: $(SLICE_PNR)/2_scan.odb $(STAMP_slice_3)
 	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$<,flow/export_slice/pdn.tcl)
 $(SLICE_PNR)/4_place.odb: $(SLICE_PNR)/3_pdn.odb $(STAMP_slice_4)
 	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$<,flow/common/place.tcl)
+$(SLICE_PNR)/5_stitch.odb $(SLICE_PNR)/5_stitch.v $(SLICE_PNR)/chains.txt &: $(SLICE_PNR)/4_place.odb $(STAMP_slice_5)
+	$(call pnr_stage,export_slice,$(SLICE_PNR)/5_stitch,IN_DB=$< CHAINS=$(SLICE_PNR)/chains.txt,flow/common/scan_stitch.tcl)
 
 # Slice views, one corner a session, from the constraints without port drivers
-$(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_PNR)/4_place.odb $(STAMP_slice_views)
+$(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_PNR)/5_stitch.odb $(STAMP_slice_views)
 	$(call pnr_stage,export_slice,$(basename $(SLICE_LIB)),IN_DB=$< CORNER=slow NO_PORT_DRIVERS=1 ABSTRACT=$(SLICE_LEF),flow/export_slice/views.tcl)
-$(SLICE_VIEWS)/export_slice_%.lib: $(SLICE_PNR)/4_place.odb $(STAMP_slice_views)
+$(SLICE_VIEWS)/export_slice_%.lib: $(SLICE_PNR)/5_stitch.odb $(STAMP_slice_views)
 	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< CORNER=$* NO_PORT_DRIVERS=1,flow/export_slice/views.tcl)
 
 # Top
@@ -62,8 +68,19 @@ $(TOP_PNR)/3_pdn.odb: $(TOP_PNR)/2_scan.odb $(STAMP_top_3)
 	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(TOP_VIEWS),flow/flow_exporter/pdn.tcl)
 $(TOP_PNR)/4_place.odb: $(TOP_PNR)/3_pdn.odb $(STAMP_top_4)
 	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(TOP_VIEWS),flow/common/place.tcl)
+$(TOP_PNR)/5_stitch.odb $(TOP_PNR)/5_stitch.v $(TOP_PNR)/chains.txt &: $(TOP_PNR)/4_place.odb $(STAMP_top_5)
+	$(call pnr_stage,flow_exporter,$(TOP_PNR)/5_stitch,IN_DB=$< CHAINS=$(TOP_PNR)/chains.txt $(TOP_VIEWS),flow/common/scan_stitch.tcl)
 
-.PHONY: pnr-export_slice views-export_slice pnr-flow_exporter
-pnr-export_slice: $(SLICE_PNR)/4_place.odb
+# Placed-design gate on the stitched layout, which reads the stitch log for
+# constraints that matched nothing
+$(SLICE_PNR)/check_place.log: $(SLICE_PNR)/5_stitch.odb $(STAMP_slice_check)
+	$(call pnr_stage,export_slice,$(SLICE_PNR)/check_place,IN_DB=$< PLACE_LOG=$(SLICE_PNR)/5_stitch.log,flow/common/check_place.tcl)
+$(TOP_PNR)/check_place.log: $(TOP_PNR)/5_stitch.odb $(STAMP_top_check)
+	$(call pnr_stage,flow_exporter,$(TOP_PNR)/check_place,IN_DB=$< PLACE_LOG=$(TOP_PNR)/5_stitch.log $(TOP_VIEWS),flow/common/check_place.tcl)
+
+.PHONY: pnr-export_slice views-export_slice pnr-flow_exporter check-place-export_slice check-place-flow_exporter
+pnr-export_slice: $(SLICE_PNR)/5_stitch.odb
 views-export_slice: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/export_slice_typical.lib $(SLICE_VIEWS)/export_slice_fast.lib
-pnr-flow_exporter: $(TOP_PNR)/4_place.odb
+pnr-flow_exporter: $(TOP_PNR)/5_stitch.odb
+check-place-export_slice: $(SLICE_PNR)/check_place.log
+check-place-flow_exporter: $(TOP_PNR)/check_place.log
