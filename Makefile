@@ -21,6 +21,7 @@ STAMP_synth_flow_exporter := $(call stamp,synth-flow_exporter,$(RTL_FILES) tools
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 .PHONY: all
 all: synth

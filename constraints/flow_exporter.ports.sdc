@@ -26,6 +26,11 @@ set_output_delay {*}[at_mean_arrival clk_inj] -min 0 $export_outputs
 # rst_core_n and rst_inj_n are asynchronous and go only to the first stage of
 # their two-flop synchronizers. The release must reach that stage within one
 # cycle of its clock, and has no hold relation to any edge.
+# The input delay of 0 only names the clock each input is released into, so
+# the synchronizer's first stage is a constrained endpoint; the bound below
+# is what times it.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_inj [get_ports rst_inj_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 1280 -ignore_clock_latency -from [get_ports rst_inj_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_inj_n}]

@@ -28,3 +28,14 @@ set slice(supply_pin_layer) M6
 # Placement
 set slice(place_density) 0.60
 set slice(tap_distance) 25
+
+# Scan
+# Chains by clock, each a list of scan port bits, west to east
+set slice(scan_chains) {clk_core {0 1 2 3 4 5 6 7} clk_inj {8}}
+# Height of the bands that a chain crosses in serpentine, in um
+set slice(scan_band) 1.08
+# Largest fanout in the scan_en tree
+set slice(scan_en_fanout) 64
+set slice(scan_out_buffer) BUFx2_ASAP7_75t_R
+# Instance names of the synchronizers' first stages
+set slice(synchronizer_first) {*sync*.first$*}

@@ -22,3 +22,13 @@ set top(m9_width) 1.6
 # Placement
 set top(place_density) 0.60
 set top(tap_distance) 25
+
+# Scan
+# The top's own chains by clock. Port bits 0 to 71 are the slices' chains,
+# wired through in the RTL.
+set top(scan_chains) {clk_core {72 73 74 75} clk_inj {76 77}}
+set top(scan_band) 2.16
+# Largest fanout in the scan_en tree
+set top(scan_en_fanout) 64
+set top(scan_out_buffer) BUFx2_ASAP7_75t_R
+set top(synchronizer_first) {*sync*.first$*}
