@@ -48,6 +48,20 @@ module drain_engine #(
     input  wire                            queue_clearing
 );
 
+`ifndef SYNTHESIS
+    // The checks start once the first reset has reached this module, because
+    // its state is undefined from power-on until then.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset === 1'b1)
+            checks_armed <= 1'b1;
+    end
+
+    reset_known: assert property (@(posedge clk) checks_armed |-> !$isunknown(reset));
+`endif
+
+
     localparam COLLECTOR_BITS = BUFFER_ADDRESS_BITS - 6;
     localparam SLOT_BITS = (COLLECTORS > 4) ? 3 : ((COLLECTORS > 2) ? 2 : 1);
     localparam integer LAST_SLOT = COLLECTORS - 1;
@@ -495,19 +509,19 @@ module drain_engine #(
     end
 
 `ifndef SYNTHESIS
-    closed_fifo_never_overflows: assert property (@(posedge clk) disable iff (reset)
+    closed_fifo_never_overflows: assert property (@(posedge clk) disable iff (reset || !checks_armed)
         closed_valid |-> 32'(closed_count) < COLLECTORS);
-    closed_half_legal: assert property (@(posedge clk) disable iff (reset)
+    closed_half_legal: assert property (@(posedge clk) disable iff (reset || !checks_armed)
         closed_valid |-> 32'(closed_collector) < COLLECTORS);
-    read_data_only_after_accept: assert property (@(posedge clk) disable iff (reset)
+    read_data_only_after_accept: assert property (@(posedge clk) disable iff (reset || !checks_armed)
         buffer_data |-> $past(drain_read_request && drain_read_accept));
-    one_read_in_flight: assert property (@(posedge clk) disable iff (reset)
+    one_read_in_flight: assert property (@(posedge clk) disable iff (reset || !checks_armed)
         drain_read_request |-> !read_pending);
-    output_held_until_taken: assert property (@(posedge clk) disable iff (reset || queue_clearing)
+    output_held_until_taken: assert property (@(posedge clk) disable iff (reset || queue_clearing || !checks_armed)
         output_valid && !queue_write_ready |=> output_valid && $stable(output_word));
-    no_load_over_waiting_word: assert property (@(posedge clk) disable iff (reset)
+    no_load_over_waiting_word: assert property (@(posedge clk) disable iff (reset || !checks_armed)
         load_output |-> slot_free);
-    message_length_legal: assert property (@(posedge clk) disable iff (reset)
+    message_length_legal: assert property (@(posedge clk) disable iff (reset || !checks_armed)
         state == DERIVE |-> selected_bytes >= 11'd63 && selected_bytes <= 11'd1024 && selected_sets >= 3'd1 && selected_sets <= 3'd4);
 `endif
 

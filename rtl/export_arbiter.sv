@@ -35,6 +35,20 @@ module export_arbiter #(
     input  wire                  exp_ready
 );
 
+`ifndef SYNTHESIS
+    // The checks start once the first reset has reached this module, because
+    // its state is undefined from power-on until then.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset === 1'b1)
+            checks_armed <= 1'b1;
+    end
+
+    reset_known: assert property (@(posedge clk) checks_armed |-> !$isunknown(reset));
+`endif
+
+
     // Credit decision to exp_valid: issue register, (1 + column) band credit
     // registers, the slice, (COLUMNS - column) chain registers, head register.
     localparam ROUND_TRIP = COLUMNS + SLICE_LATENCY + 3;
@@ -106,9 +120,9 @@ module export_arbiter #(
             assign head_words[s] = entry[read_pointer];
 
 `ifndef SYNTHESIS
-            announce_fifo_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+            announce_fifo_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
                 announce_valid |-> count < ANNOUNCE_DEPTH);
-            announced_length_legal: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+            announced_length_legal: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
                 announce_valid |-> announce_words >= 1 && announce_words <= 32);
 `endif
         end
@@ -251,7 +265,7 @@ module export_arbiter #(
             assign chain_word[c] = word;
 
 `ifndef SYNTHESIS
-            one_word_per_chain_stage: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(sources));
+            one_word_per_chain_stage: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) $onehot0(sources));
 `endif
         end
     endgenerate
@@ -345,13 +359,13 @@ module export_arbiter #(
     // While the arbiter has a message to credit, the bus carries a word one
     // round trip later: either that cycle's credit arrives, or the FIFO was
     // full and still holds a word.
-    no_idle_bus_cycle: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    no_idle_bus_cycle: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         $past(work, ROUND_TRIP) |-> exp_valid);
-    output_fifo_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    output_fifo_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         storage_write |-> storage_count < STORAGE);
-    reserved_within_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    reserved_within_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         reserved <= DEPTH);
-    exp_held_until_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    exp_held_until_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         exp_valid && !exp_ready |=> exp_valid && $stable(head_word));
 `endif
 

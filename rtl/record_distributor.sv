@@ -24,6 +24,20 @@ module record_distributor #(
     input  wire [SLICES-1:0]          slice_credit
 );
 
+`ifndef SYNTHESIS
+    // The checks start once the first reset has reached this module, because
+    // its state is undefined from power-on until then.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset === 1'b1)
+            checks_armed <= 1'b1;
+    end
+
+    reset_known: assert property (@(posedge clk) checks_armed |-> !$isunknown(reset));
+`endif
+
+
     localparam COUNT_BITS = $clog2(CREDITS + 1);
     localparam POINTER_BITS = $clog2(STREAMS);
 
@@ -133,7 +147,7 @@ module record_distributor #(
             assign slice_meta[s*16 +: 16] = flight_meta;
 
 `ifndef SYNTHESIS
-            credits_within_fifo: assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= CREDITS);
+            credits_within_fifo: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) credits <= CREDITS);
 `endif
         end
     endgenerate

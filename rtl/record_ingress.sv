@@ -24,6 +24,20 @@ module record_ingress #(
     output wire [31:0]  time_value
 );
 
+`ifndef SYNTHESIS
+    // The checks start once the first reset has reached this module, because
+    // its state is undefined from power-on until then.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset === 1'b1)
+            checks_armed <= 1'b1;
+    end
+
+    reset_known: assert property (@(posedge clk) checks_armed |-> !$isunknown(reset));
+`endif
+
+
     localparam KIND_RECORD = 2'd0;
     localparam KIND_CONFIGURATION = 2'd1;
     localparam OPCODE_FLUSH = 3'd3;
@@ -109,8 +123,8 @@ module record_ingress #(
     end
 
 `ifndef SYNTHESIS
-    skid_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> count != 2'd2);
-    taken_only_when_offered: assert property (@(posedge clk) disable iff (reset !== 1'b0) head_taken |-> head_request != 8'd0);
+    skid_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) push |-> count != 2'd2);
+    taken_only_when_offered: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) head_taken |-> head_request != 8'd0);
 `endif
 
 endmodule
