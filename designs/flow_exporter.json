@@ -60,7 +60,10 @@
       "tb/flow_exporter_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/ipfix_two_sets.hex",
+      "tests/cases/udp_zero_checksum.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -73,7 +76,8 @@
       "+test=timer_flush",
       "+test=config",
       "+test=append_rate",
-      "+test=contention"
+      "+test=contention",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,3 @@
+model/flow_model_pkg.sv
+tb/flow_bench_pkg.sv
+tb/flow_exporter_tb.sv

@@ -1,0 +1,1604 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of flow_exporter
+module flow_exporter_tb;
+  import flow_model_pkg::*;
+  import flow_bench_pkg::*;
+
+  localparam real INJECT_PERIOD_NS = 1.28;
+  localparam int READY_FALL_LIMIT = 8;
+  localparam int READY_HOLD_AFTER_RESET = 24;
+  localparam real LATENCY_BOUND_NS = 100.0;
+  localparam real THROUGHPUT_GOAL_GBPS = 190.0;
+
+  // Clocks and resets
+
+  real core_period_ns;
+  logic clk_core;
+  logic clk_inj;
+  logic rst_core_n;
+  logic rst_inj_n;
+
+  // Ports
+
+  logic [3:0] rec_valid;
+  logic [255:0] rec_data [4];
+  logic [15:0] rec_meta [4];
+  wire [3:0] rec_ready;
+  wire exp_valid;
+  wire [255:0] exp_data;
+  wire exp_sop;
+  wire exp_eop;
+  wire [4:0] exp_empty;
+  logic exp_ready;
+  logic scan_en;
+  logic [77:0] scan_in;
+  wire [77:0] scan_out;
+
+  flow_exporter dut (
+    .clk_core   (clk_core),
+    .clk_inj    (clk_inj),
+    .rst_core_n (rst_core_n),
+    .rst_inj_n  (rst_inj_n),
+    .rec0_valid (rec_valid[0]),
+    .rec0_data  (rec_data[0]),
+    .rec0_meta  (rec_meta[0]),
+    .rec0_ready (rec_ready[0]),
+    .rec1_valid (rec_valid[1]),
+    .rec1_data  (rec_data[1]),
+    .rec1_meta  (rec_meta[1]),
+    .rec1_ready (rec_ready[1]),
+    .rec2_valid (rec_valid[2]),
+    .rec2_data  (rec_data[2]),
+    .rec2_meta  (rec_meta[2]),
+    .rec2_ready (rec_ready[2]),
+    .rec3_valid (rec_valid[3]),
+    .rec3_data  (rec_data[3]),
+    .rec3_meta  (rec_meta[3]),
+    .rec3_ready (rec_ready[3]),
+    .exp_valid  (exp_valid),
+    .exp_data   (exp_data),
+    .exp_sop    (exp_sop),
+    .exp_eop    (exp_eop),
+    .exp_empty  (exp_empty),
+    .exp_ready  (exp_ready),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Bench state
+
+  logic [3:0] ready_sample;
+  logic bus_valid;
+  logic [255:0] bus_data;
+  logic bus_sop;
+  logic bus_eop;
+  logic [4:0] bus_empty;
+
+  scoreboard board;
+  random_source rng;
+  string test_name;
+  int unsigned seed;
+
+  stream_word pending [4][$];
+  bit holding [4];
+  longint core_cycle;
+  longint inject_cycle;
+  int next_serial [4];
+  int accepted [4];
+  longint accept_log [$];
+  bit accept_log_on;
+  int accept_log_stream;
+
+  // stimulus view of the configuration
+  logic [31:0] bench_mask [SLICES][TEMPLATES];
+  byte unsigned bench_id [SLICES][TEMPLATES];
+  byte unsigned bench_header [ALL_COLLECTORS][62];
+  int unsigned bench_export_time;
+  int collector_template [ALL_COLLECTORS];
+  bit collector_configured [ALL_COLLECTORS];
+  int header_serial;
+
+  // traffic generators
+  bit generator_on [4];
+  int target_slices [4][$];
+  int target_collectors [4][$];
+  int target_templates [4][$];
+  int template_switch_permille;
+  int short_gap_percent;
+
+  // reset observation
+  bit core_in_reset;
+  bit core_first_low;
+  int core_reset_edges;
+  int core_release_edges;
+  bit core_release_watch;
+  bit inject_in_reset;
+  int inject_reset_edges;
+  int inject_release_edges;
+  bit inject_release_watch;
+  int valid_fall_edges;
+  int first_low_edges;
+
+  // export bus observation
+  bit ready_now;
+  int ready_mode;
+  int ready_percent;
+  int ready_run;
+  bit in_message;
+  byte_list_t message_bytes;
+  bit offered_last;
+  logic [255:0] offered_data;
+  logic [7:0] offered_flags;
+  longint window_bytes;
+  bit window_on;
+  bit idle_check_on;
+  bit idle_report;
+  int idle_until_messages;
+  int idle_cycles;
+  int gap_cycles;
+  int cut_messages;
+  int words_moved;
+  longint sop_count;
+  longint last_move_cycle;
+  bit last_move_eop;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // Clocks
+
+  initial begin
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.0;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_inj = 1'b0;
+    #0.17;
+    forever #(INJECT_PERIOD_NS / 2.0) clk_inj = ~clk_inj;
+  end
+
+  // Record stream drivers and the core reset checks
+
+  initial begin
+    rec_valid = 4'b0000;
+    for (int s = 0; s < 4; s++) begin
+      rec_data[s] = '0;
+      rec_meta[s] = '0;
+      holding[s] = 0;
+      accepted[s] = 0;
+      next_serial[s] = 0;
+    end
+    core_cycle = 0;
+    core_in_reset = 0;
+    core_release_watch = 0;
+  end
+
+  // Outputs are sampled half a cycle before the edge that uses them, so a netlist whose
+  // flops update in the active region gives the same result as the RTL.
+  always @(negedge clk_core)
+    ready_sample = rec_ready;
+
+  always @(posedge clk_core) begin
+    stream_word word;
+    core_cycle++;
+
+    // core reset: the reset is synchronized, so ready is judged from a few cycles after the
+    // assertion, and must then stay low until 24 cycles after the release
+    if (rst_core_n === 1'b0 && !core_in_reset) begin
+      core_in_reset = 1;
+      core_reset_edges = 0;
+      core_release_edges = 0;
+      core_release_watch = 1;
+      core_first_low = 0;
+    end
+    if (rst_core_n === 1'b1 && core_in_reset)
+      core_in_reset = 0;
+    if (core_release_watch) begin
+      core_reset_edges++;
+      if (!core_in_reset)
+        core_release_edges++;
+      if (!core_first_low && ready_sample === 4'b0000) begin
+        core_first_low = 1;
+        $display("[%0t] rec_ready low %0d core cycles after the core reset is asserted", $realtime, core_reset_edges);
+      end
+      if (core_reset_edges >= READY_FALL_LIMIT && ready_sample !== 4'b0000) begin
+        if (core_in_reset)
+          board.fail($sformatf("rec_ready is %b %0d cycles after a core reset was asserted", ready_sample, core_reset_edges));
+        else if (core_release_edges <= READY_HOLD_AFTER_RESET)
+          board.fail($sformatf("rec_ready is %b %0d cycles after a core reset was released", ready_sample, core_release_edges));
+        $display("[%0t] rec_ready %b rises %0d core cycles after the core reset is released, with words waiting on streams %b",
+                 $realtime, ready_sample, core_release_edges, {holding[3], holding[2], holding[1], holding[0]});
+        core_release_watch = 0;
+      end
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      if (holding[s] && ready_sample[s] === 1'b1) begin
+        word = pending[s].pop_front();
+        holding[s] = 0;
+        accepted[s]++;
+        board.accept_word(s, word.data, word.meta, word.serial, core_cycle);
+        if (accept_log_on && s == accept_log_stream)
+          accept_log.push_back(core_cycle);
+      end
+      if (!holding[s] && pending[s].size() > 0 && pending[s][0].not_before <= core_cycle + 1) begin
+        holding[s] = 1;
+        rec_valid[s] <= 1'b1;
+        rec_data[s] <= pending[s][0].data;
+        rec_meta[s] <= pending[s][0].meta;
+      end else if (!holding[s]) begin
+        rec_valid[s] <= 1'b0;
+      end
+    end
+  end
+
+  // Export bus monitor, exp_ready patterns and the inject reset checks
+
+  initial begin
+    exp_ready = 1'b1;
+    ready_now = 1'b1;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    ready_run = 0;
+    in_message = 0;
+    offered_last = 0;
+    window_on = 0;
+    window_bytes = 0;
+    idle_check_on = 0;
+    idle_cycles = 0;
+    gap_cycles = 0;
+    cut_messages = 0;
+    words_moved = 0;
+    sop_count = 0;
+    inject_cycle = 0;
+    inject_in_reset = 0;
+    inject_release_watch = 0;
+    valid_fall_edges = -1;
+  end
+
+  always @(negedge clk_inj) begin
+    bus_valid = exp_valid;
+    bus_data = exp_data;
+    bus_sop = exp_sop;
+    bus_eop = exp_eop;
+    bus_empty = exp_empty;
+  end
+
+  always @(posedge clk_inj) begin
+    bit moved;
+    int bytes;
+    inject_cycle++;
+
+    // inject reset: bus_valid must be low from a few cycles after the assertion until the
+    // release, and the partial message on the bus is dropped
+    if (rst_inj_n === 1'b0 && !inject_in_reset) begin
+      inject_in_reset = 1;
+      inject_reset_edges = 0;
+      valid_fall_edges = -1;
+      first_low_edges = -1;
+      inject_release_watch = 0;
+      if (in_message) begin
+        cut_messages++;
+        in_message = 0;
+      end
+      offered_last = 0;
+    end
+    if (inject_in_reset) begin
+      inject_reset_edges++;
+      if (first_low_edges < 0 && bus_valid === 1'b0) begin
+        first_low_edges = inject_reset_edges;
+        $display("[%0t] exp_valid low %0d inject cycles after the inject reset is asserted", $realtime, first_low_edges);
+      end
+      if (valid_fall_edges < 0 && bus_valid === 1'b0 && (rst_inj_n === 1'b1 || inject_reset_edges >= READY_FALL_LIMIT))
+        valid_fall_edges = inject_reset_edges;
+      if (inject_reset_edges >= READY_FALL_LIMIT && bus_valid !== 1'b0 && (rst_inj_n === 1'b0 || valid_fall_edges < 0)) begin
+        board.fail($sformatf("exp_valid is %b %0d inject cycles after an inject reset was asserted", bus_valid, inject_reset_edges));
+        valid_fall_edges = inject_reset_edges;
+      end
+      if (rst_inj_n === 1'b1 && valid_fall_edges > 0) begin
+        inject_in_reset = 0;
+        inject_release_watch = 1;
+        inject_release_edges = 0;
+      end
+    end
+    if (!inject_in_reset) begin
+      if (inject_release_watch)
+        inject_release_edges++;
+
+      moved = bus_valid === 1'b1 && ready_now;
+
+      // a word once offered stays, unchanged, until it moves
+      if (offered_last) begin
+        if (bus_valid !== 1'b1)
+          board.fail("exp_valid fell before its word moved");
+        else if (bus_data !== offered_data || {bus_sop, bus_eop, bus_empty} !== offered_flags)
+          board.fail("exp_data or its flags changed before the word moved");
+      end
+      offered_last = bus_valid === 1'b1 && !ready_now;
+      offered_data = bus_data;
+      offered_flags = {bus_sop, bus_eop, bus_empty};
+
+      if (ready_now && bus_valid !== 1'b1) begin
+        if (in_message)
+          gap_cycles++;
+        if (in_message && gap_cycles <= 5)
+          board.fail("no word offered inside a message while exp_ready is high");
+        if (idle_check_on && board.messages < idle_until_messages) begin
+          idle_cycles++;
+          if (idle_report && idle_cycles <= 5)
+            $display("[%0t] export bus idle with exp_ready high, %0d inject cycles after the last word moved (%s)",
+                     $realtime, inject_cycle - last_move_cycle, last_move_eop ? "end of a message" : "inside a message");
+        end
+      end
+
+      if (moved) begin
+        words_moved++;
+        last_move_cycle = inject_cycle;
+        last_move_eop = bus_eop === 1'b1;
+        if (inject_release_watch) begin
+          $display("[%0t] first word after the inject reset moves %0d inject cycles after release", $realtime, inject_release_edges);
+          inject_release_watch = 0;
+        end
+        if (bus_sop === 1'b1) begin
+          sop_count++;
+          if (in_message)
+            board.fail("exp_sop inside a message");
+          in_message = 1;
+          message_bytes.delete();
+        end else if (!in_message) begin
+          board.fail("a word outside a message without exp_sop");
+        end
+        if (bus_eop !== 1'b1 && bus_empty !== 5'd0)
+          board.fail($sformatf("exp_empty %0d on a word that is not the last", bus_empty));
+        bytes = bus_eop === 1'b1 ? 32 - int'(bus_empty) : 32;
+        if (window_on)
+          window_bytes += bytes;
+        if (in_message) begin
+          for (int i = 0; i < bytes; i++)
+            message_bytes.push_back(bus_data[8*i +: 8]);
+          if (message_bytes.size() > MESSAGE_LIMIT + 32) begin
+            board.fail("message runs past 1,056 bytes without exp_eop");
+            in_message = 0;
+          end
+          if (bus_eop === 1'b1) begin
+            in_message = 0;
+            board.check_message(message_bytes, core_cycle);
+          end
+        end
+      end
+    end
+
+    // next exp_ready
+    case (ready_mode)
+      READY_HIGH: ready_now = 1'b1;
+      READY_LOW: ready_now = 1'b0;
+      default: begin
+        if (ready_run <= 0) begin
+          ready_now = rng.chance(ready_percent);
+          ready_run = 1 + rng.below(16);
+        end
+        ready_run--;
+      end
+    endcase
+    exp_ready <= ready_now;
+  end
+
+  // Stimulus helpers
+
+  function automatic logic [15:0] record_meta(int slice, int collector, int number);
+    return {3'd0, 2'd0, 5'(number), 3'(slice), 3'(collector)};
+  endfunction
+
+  function automatic logic [15:0] config_meta(int opcode, int slice, int collector, int number);
+    return {3'(opcode), 2'd1, 5'(number), 3'(slice), 3'(collector)};
+  endfunction
+
+  function automatic stream_word make_word(logic [255:0] data, logic [15:0] meta);
+    stream_word word;
+    word = new();
+    word.data = data;
+    word.meta = meta;
+    word.serial = -1;
+    word.not_before = 0;
+    return word;
+  endfunction
+
+  // The first three selected bytes carry the stream and a serial number, so every record
+  // is found again in its message. The first byte is never 01, the first byte of a set header.
+  function automatic stream_word record_word(int stream, int slice, int collector, int number);
+    stream_word word;
+    logic [255:0] data;
+    logic [31:0] mask;
+    byte unsigned tag [3];
+    int placed;
+    int serial;
+    serial = next_serial[stream]++;
+    data = rng.word();
+    mask = bench_mask[slice][number];
+    if (mask == 0)
+      mask = 32'h7;
+    tag[0] = {2'(stream), 1'b1, 5'(serial)};
+    tag[1] = 8'(serial >> 5);
+    tag[2] = 8'(serial >> 13);
+    placed = 0;
+    for (int i = 0; i < 32 && placed < 3; i++)
+      if (mask[i]) begin
+        data[8*i +: 8] = tag[placed];
+        placed++;
+      end
+    word = make_word(data, record_meta(slice, collector, number));
+    word.serial = serial;
+    return word;
+  endfunction
+
+  function automatic void send(int stream, stream_word word);
+    pending[stream].push_back(word);
+  endfunction
+
+  function automatic void send_record(int stream, int slice, int collector, int number);
+    send(stream, record_word(stream, slice, collector, number));
+  endfunction
+
+  function automatic stream_word template_word(int slice, int number, logic [31:0] mask, int length, byte unsigned id);
+    logic [255:0] data;
+    data = '0;
+    data[31:0] = mask;
+    data[39:32] = 8'(length);
+    data[47:40] = id;
+    return make_word(data, config_meta(0, slice, 0, number));
+  endfunction
+
+  function automatic void send_template(int slice, int number, logic [31:0] mask, int length, byte unsigned id);
+    bench_mask[slice][number] = mask;
+    bench_id[slice][number] = id;
+    send(0, template_word(slice, number, mask, length, id));
+  endfunction
+
+  // Every header is distinct, so the bench tells each message's collector and header
+  // apart by its bytes. Fields that the slice fills in are random here.
+  function automatic void make_header(int slice, int collector, ref byte unsigned header [62]);
+    int serial;
+    serial = header_serial++;
+    for (int i = 0; i < 62; i++)
+      header[i] = 8'(rng.next());
+    header[0] = 8'h02;
+    header[1] = 8'h00;
+    header[2] = 8'h5e;
+    header[3] = 8'(slice);
+    header[4] = 8'(collector);
+    header[5] = 8'(serial);
+    header[6] = 8'h02;
+    header[7] = 8'h00;
+    header[8] = 8'h00;
+    header[9] = 8'h00;
+    header[10] = 8'(serial >> 8);
+    header[11] = 8'h01;
+    header[12] = 8'h08;
+    header[13] = 8'h00;
+    header[14] = 8'h45;
+    header[20] = 8'h40;
+    header[21] = 8'h00;
+    header[22] = 8'h40;
+    header[23] = 8'h11;
+    header[26] = 8'h0a;
+    header[27] = 8'h00;
+    header[28] = 8'(slice);
+    header[29] = 8'(collector);
+    header[30] = 8'hc0;
+    header[31] = 8'ha8;
+    header[32] = 8'(serial >> 8);
+    header[33] = 8'(serial);
+    header[36] = 8'h12;
+    header[37] = 8'h83;
+    header[42] = 8'h00;
+    header[43] = 8'h0a;
+    header[54] = 8'(slice);
+    header[55] = 8'(collector);
+    header[56] = 8'(serial >> 8);
+    header[57] = 8'(serial);
+  endfunction
+
+  function automatic void header_words(int number, byte unsigned header [62], int timeout,
+                                       output stream_word part0, output stream_word part1);
+    logic [255:0] data;
+    data = '0;
+    for (int i = 0; i < 32; i++)
+      data[8*i +: 8] = header[i];
+    part0 = make_word(data, config_meta(1, number / 8, number % 8, 0));
+    data = '0;
+    for (int i = 0; i < 30; i++)
+      data[8*i +: 8] = header[32 + i];
+    data[255:240] = 16'(timeout);
+    part1 = make_word(data, config_meta(2, number / 8, number % 8, 0));
+  endfunction
+
+  function automatic void send_header(int slice, int collector, int timeout);
+    byte unsigned header [62];
+    stream_word part0;
+    stream_word part1;
+    make_header(slice, collector, header);
+    bench_header[slice*COLLECTORS+collector] = header;
+    collector_configured[slice*COLLECTORS+collector] = 1;
+    header_words(slice * 8 + collector, header, timeout, part0, part1);
+    send(0, part0);
+    send(0, part1);
+  endfunction
+
+  function automatic stream_word flush_word(int slice, int collector);
+    return make_word('0, config_meta(3, slice, collector, 0));
+  endfunction
+
+  function automatic void send_flush(int slice, int collector);
+    send(0, flush_word(slice, collector));
+  endfunction
+
+  function automatic stream_word export_time_word(int unsigned value);
+    logic [255:0] data;
+    data = '0;
+    data[31:0] = value;
+    return make_word(data, config_meta(4, 0, 0, 0));
+  endfunction
+
+  function automatic void send_export_time(int unsigned value);
+    bench_export_time = value;
+    send(0, export_time_word(value));
+  endfunction
+
+  // Eight templates per slice with these lengths, and four collectors.
+  int default_lengths [8] = '{5, 9, 13, 16, 20, 24, 28, 32};
+
+  function automatic void configure_slice(int slice, int timeout);
+    for (int t = 0; t < 8; t++)
+      send_template(slice, t, rng.mask_of(default_lengths[t]), default_lengths[t], 8'(slice * 16 + t + 1));
+    for (int c = 0; c < COLLECTORS; c++) begin
+      send_header(slice, c, timeout);
+      collector_template[slice*COLLECTORS+c] = (c * 3 + slice) % 8;
+    end
+  endfunction
+
+  function automatic void configure_all(int timeout);
+    send_export_time(32'h6000_0000 + rng.below(1 << 20));
+    for (int slice = 0; slice < SLICES; slice++)
+      configure_slice(slice, timeout);
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_inject(int cycles);
+    repeat (cycles) @(negedge clk_inj);
+  endtask
+
+  function automatic bit streams_idle();
+    for (int s = 0; s < 4; s++)
+      if (pending[s].size() > 0 || holding[s])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_stream_idle(int stream);
+    while (pending[stream].size() > 0 || holding[stream])
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_all_idle();
+    while (!streams_idle())
+      @(negedge clk_core);
+  endtask
+
+  // Streams idle and every accepted word well inside its collector
+  task automatic settle();
+    wait_all_idle();
+    wait_core(200);
+  endtask
+
+  task automatic wait_accepted(int stream, int serial);
+    while (!board.accept_time.exists(scoreboard::key(stream, serial)))
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_seen(int stream, int serial, real limit_ns, output bit seen);
+    realtime start;
+    start = $realtime;
+    seen = 0;
+    while ($realtime - start < limit_ns) begin
+      if (board.seen_time.exists(scoreboard::key(stream, serial))) begin
+        seen = 1;
+        return;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Traffic generators
+
+  function automatic void target_everything();
+    for (int s = 0; s < 4; s++) begin
+      target_slices[s].delete();
+      target_collectors[s].delete();
+      target_templates[s].delete();
+      for (int i = 0; i < SLICES; i++)
+        target_slices[s].push_back(i);
+      for (int c = 0; c < COLLECTORS; c++)
+        target_collectors[s].push_back(c);
+    end
+  endfunction
+
+  function automatic void target(int stream, int slice, int collector);
+    target_slices[stream].delete();
+    target_collectors[stream].delete();
+    target_templates[stream].delete();
+    target_slices[stream].push_back(slice);
+    if (collector >= 0)
+      target_collectors[stream].push_back(collector);
+    else
+      for (int c = 0; c < COLLECTORS; c++)
+        target_collectors[stream].push_back(c);
+  endfunction
+
+  function automatic stream_word generated_record(int stream);
+    int slice;
+    int collector;
+    int number;
+    int index;
+    slice = target_slices[stream][rng.below(target_slices[stream].size())];
+    collector = target_collectors[stream][rng.below(target_collectors[stream].size())];
+    index = slice * COLLECTORS + collector;
+    if (target_templates[stream].size() > 0) begin
+      number = target_templates[stream][rng.below(target_templates[stream].size())];
+    end else begin
+      if (template_switch_permille > 0 && rng.below(1000) < template_switch_permille)
+        collector_template[index] = rng.below(8);
+      number = collector_template[index];
+    end
+    return record_word(stream, slice, collector, number);
+  endfunction
+
+  task automatic generator(int stream);
+    forever begin
+      @(negedge clk_core);
+      if (generator_on[stream] && pending[stream].size() < 3)
+        if (short_gap_percent == 0 || !rng.chance(short_gap_percent))
+          send(stream, generated_record(stream));
+    end
+  endtask
+
+  function automatic void generators(bit on);
+    for (int s = 0; s < 4; s++)
+      generator_on[s] = on;
+  endfunction
+
+  // Resets
+
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_inj_n = 1'b0;
+    wait_core(20);
+    #0.31 rst_inj_n = 1'b1;
+    #0.43 rst_core_n = 1'b1;
+    wait_ready(400);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int count;
+    count = 0;
+    while (rec_ready !== 4'b1111 && count < limit) begin
+      @(negedge clk_core);
+      count++;
+    end
+    if (rec_ready !== 4'b1111)
+      board.fail($sformatf("rec_ready still %b %0d cycles after reset", rec_ready, limit));
+  endtask
+
+  task automatic core_reset_pulse(real width_ns);
+    #0.37;
+    rst_core_n = 1'b0;
+    board.core_reset(core_cycle);
+    for (int i = 0; i < ALL_COLLECTORS; i++)
+      collector_configured[i] = 0;
+    $display("[%0t] core reset asserted for %0.2f ns", $realtime, width_ns);
+    #(width_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic inject_reset_pulse(real width_ns);
+    #0.29;
+    rst_inj_n = 1'b0;
+    board.inject_reset(core_cycle);
+    $display("[%0t] inject reset asserted for %0.2f ns", $realtime, width_ns);
+    #(width_ns);
+    rst_inj_n = 1'b1;
+  endtask
+
+  task automatic wait_sop();
+    longint count;
+    count = sop_count;
+    while (sop_count == count)
+      @(negedge clk_inj);
+  endtask
+
+  // End of a run: stop the traffic, let closed messages leave, flush every open one and
+  // wait for the last record.
+  task automatic finish_and_drain();
+    realtime start;
+    int idle;
+    generators(0);
+    wait_all_idle();
+    ready_mode = READY_HIGH;
+    idle = 0;
+    start = $realtime;
+    while (idle < 300 && $realtime - start < 100000.0) begin
+      @(negedge clk_inj);
+      idle = exp_valid === 1'b1 ? 0 : idle + 1;
+    end
+    for (int i = 0; i < ALL_COLLECTORS; i++)
+      if (collector_configured[i])
+        send_flush(i / COLLECTORS, i % COLLECTORS);
+    wait_all_idle();
+    start = $realtime;
+    while (board.outstanding_records(core_cycle) > 0 && $realtime - start < 50000.0)
+      wait_core(100);
+    wait_core(600);
+    board.final_check(core_cycle);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    realtime start;
+    realtime window_ns;
+    real gbps;
+    power_on();
+    configure_all(0);
+    wait_all_idle();
+    target_everything();
+    template_switch_permille = 2;
+    generators(1);
+    wait_core(2000);
+    window_bytes = 0;
+    idle_cycles = 0;
+    start = $realtime;
+    window_on = 1;
+    idle_check_on = 1;
+    idle_report = 0;
+    wait_core(8000);
+    window_on = 0;
+    idle_check_on = 0;
+    window_ns = $realtime - start;
+    gbps = real'(window_bytes) * 8.0 / window_ns;
+    finish_and_drain();
+    $display("workload: export bus idle %0d inject cycles with exp_ready high in the window", idle_cycles);
+    $display("workload: %0d message bytes in %0.1f ns after %0d ns of warm-up", window_bytes, window_ns, 2000);
+    if (gbps < THROUGHPUT_GOAL_GBPS)
+      $display("workload: %0.1f Gb/s is under the goal of %0.0f Gb/s", gbps, THROUGHPUT_GOAL_GBPS);
+    $display("FIGURE export_gbps %0.1f", gbps);
+  endtask
+
+  // The latency bound of the specification ends inside the slice and no port shows that
+  // moment, so this run measures acceptance to the record's last byte on the export bus.
+  task automatic run_latency();
+    stream_word word;
+    real latency;
+    real worst;
+    bit seen;
+    int stream;
+    int slice;
+    int collector;
+    power_on();
+    configure_all(0);
+    wait_all_idle();
+    wait_core(100);
+    worst = 0.0;
+    for (int i = 0; i < 16; i++) begin
+      stream = i % 4;
+      slice = (i * 3) % SLICES;
+      collector = (i / 4) % COLLECTORS;
+      word = record_word(stream, slice, collector, i % 8);
+      send(stream, word);
+      if (stream == 0)
+        send_flush(slice, collector);
+      wait_accepted(stream, word.serial);
+      if (stream != 0) begin
+        wait_core(4);
+        send_flush(slice, collector);
+      end
+      wait_seen(stream, word.serial, 2000.0, seen);
+      if (!seen) begin
+        board.fail($sformatf("record %0d of stream %0d not exported 2 us after acceptance", word.serial, stream));
+        continue;
+      end
+      latency = board.seen_time[scoreboard::key(stream, word.serial)] - board.accept_time[scoreboard::key(stream, word.serial)];
+      $display("latency: stream %0d to collector %0d.%0d, %0d bytes: %0.2f ns from acceptance to the end of its message",
+               stream, slice, collector, default_lengths[i % 8], latency);
+      if (latency > worst)
+        worst = latency;
+      if (latency > LATENCY_BOUND_NS)
+        board.fail($sformatf("record took %0.2f ns from acceptance to export, over the bench's bound of %0.0f ns", latency, LATENCY_BOUND_NS));
+      wait_core(100);
+    end
+    finish_and_drain();
+    $display("latency: longest %0.2f ns (%0.1f core cycles) from acceptance to the end of the message on the export bus", worst, worst / core_period_ns);
+    $display("FIGURE record_to_export_ns %0.2f", worst);
+  endtask
+
+  // Interleaved templates, set headers, fifth-set closes, exact fills, odd lengths and a
+  // zero UDP checksum.
+  int set_lengths [8] = '{20, 32, 7, 1, 3, 26, 31, 13};
+
+  task automatic send_zero_checksum_record(int slice, int collector, int number);
+    stream_word word;
+    record_list_t records;
+    model_record placed;
+    byte_list_t header;
+    byte_list_t message;
+    byte_list_t body;
+    int unsigned lane;
+    int position;
+    int count;
+    word = record_word(0, slice, collector, number);
+    for (int i = 0; i < 62; i++)
+      header.push_back(bench_header[slice*COLLECTORS+collector][i]);
+
+    // clear two selected bytes at an even message offset, then make them the missing sum
+    count = 0;
+    position = -1;
+    for (int i = 0; i < 32; i++)
+      if (bench_mask[slice][number][i]) begin
+        if (count == 4)
+          position = i;
+        if (count == 5) begin
+          word.data[8*position +: 8] = 8'h00;
+          word.data[8*i +: 8] = 8'h00;
+          body = compact(word.data, bench_mask[slice][number]);
+          placed = make_record(bench_id[slice][number], body);
+          records.push_back(placed);
+          message = build_message(header, bench_export_time, 0, records);
+          lane = scoreboard::udp_checksum_raw(message);
+          word.data[8*position +: 8] = 8'(lane >> 8);
+          word.data[8*i +: 8] = 8'(lane);
+        end
+        count++;
+      end
+    send(0, word);
+  endtask
+
+  task automatic run_sets();
+    int order [$];
+    power_on();
+    send_export_time(32'h5f5e_1000);
+    for (int t = 0; t < 8; t++)
+      send_template(2, t, rng.mask_of(set_lengths[t]), set_lengths[t], 8'h20 + t);
+    for (int c = 0; c < COLLECTORS; c++)
+      send_header(2, c, 0);
+    send_template(3, 0, 32'h0000ffff, 16, 8'h31);
+    send_template(3, 1, 32'h00007fff, 15, 8'h32);
+    send_header(3, 0, 0);
+    send_header(3, 1, 0);
+    wait_all_idle();
+
+    // templates 20 and 32 bytes alternating: four sets and a close at every fifth
+    for (int i = 0; i < 24; i++)
+      send_record(0, 2, 0, i % 2);
+    order = '{0, 0, 0, 0, 0, 1, 1, 1, 0, 0, 2, 2, 2, 2, 4, 0, 0, 0, 6, 6, 7, 7, 7, 7, 7, 3, 3, 3, 3, 3, 3};
+    foreach (order[i])
+      send_record(0, 2, 0, order[i]);
+    settle();
+    send_flush(2, 0);
+
+    // four streams, one template each, into one collector
+    target(0, 2, 1);
+    target(1, 2, 1);
+    target(2, 2, 1);
+    target(3, 2, 1);
+    target_templates[0].push_back(0);
+    target_templates[1].push_back(1);
+    target_templates[2].push_back(2);
+    target_templates[3].push_back(7);
+    generators(1);
+    wait_core(600);
+    generators(0);
+    settle();
+    send_flush(2, 1);
+
+    // 37 records of 26 bytes fill 1,024 bytes exactly, twice, then 5 records end on word 6
+    for (int i = 0; i < 79; i++)
+      send_record(0, 2, 2, 5);
+    send_flush(2, 2);
+    send_record(0, 2, 2, 3);
+    send_record(0, 2, 2, 3);
+    send_flush(2, 2);
+    for (int i = 0; i < 21; i++)
+      send_record(0, 2, 2, 5);
+    send_flush(2, 2);
+    settle();
+
+    // odd lengths at odd offsets from two streams, flushed now and then
+    target(1, 2, 3);
+    target_templates[1] = '{2, 3, 4, 6, 7};
+    generator_on[1] = 1;
+    for (int i = 0; i < 240; i++) begin
+      send_record(0, 2, 3, target_templates[1][(i * 7 + i / 5) % 5]);
+      if (i % 23 == 22)
+        send_flush(2, 3);
+    end
+    wait_stream_idle(0);
+    generator_on[1] = 0;
+    settle();
+    send_flush(2, 3);
+
+    // a message whose UDP checksum computes to zero, even and odd length
+    send_zero_checksum_record(3, 0, 0);
+    send_flush(3, 0);
+    send_zero_checksum_record(3, 1, 1);
+    send_flush(3, 1);
+    settle();
+
+    finish_and_drain();
+    if (board.zero_checksums < 2)
+      board.fail($sformatf("%0d messages with a zero UDP checksum seen, expected 2", board.zero_checksums));
+  endtask
+
+  // Back-to-back closes and a close that waits behind another collector's drain
+  task automatic run_closes();
+    int close_delays [4] = '{0, 3, 8, 20};
+    stream_word word;
+    longint closed_at;
+    power_on();
+    send_export_time(32'h1234_5678);
+    send_template(1, 0, 32'hffff_ffff, 32, 8'h10);
+    send_template(1, 1, rng.mask_of(8), 8, 8'h11);
+    send_template(1, 2, rng.mask_of(12), 12, 8'h12);
+    send_template(1, 3, rng.mask_of(16), 16, 8'h13);
+    send_template(1, 4, rng.mask_of(20), 20, 8'h14);
+    for (int c = 0; c < COLLECTORS; c++)
+      send_header(1, c, 0);
+    wait_all_idle();
+
+    // four collectors closing in consecutive cycles
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 30; i++)
+        send_record(s, 1, s, 0);
+    settle();
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 11; i++)
+        send_record(s, 1, s, 0);
+    settle();
+    for (int c = 0; c < COLLECTORS; c++)
+      send_flush(1, c);
+    settle();
+
+    // a fifth-set close behind a full drain, the new half filling meanwhile
+    foreach (close_delays[k]) begin
+      for (int i = 0; i < 30; i++)
+        send_record(1, 1, 1, 0);
+      settle();
+      word = record_word(1, 1, 1, 0);
+      send(1, word);
+      wait_accepted(1, word.serial);
+      closed_at = core_cycle;
+      for (int t = 0; t < 5; t++) begin
+        word = record_word(0, 1, 0, t);
+        word.not_before = t == 0 ? closed_at + close_delays[k] : 0;
+        send(0, word);
+      end
+      for (int i = 0; i < 20; i++)
+        send_record(0, 1, 0, 4);
+      settle();
+      send_flush(1, 0);
+      send_flush(1, 1);
+      settle();
+    end
+    finish_and_drain();
+  endtask
+
+  // Two closed messages in every slice's export queue while exp_ready is low. Once it
+  // rises, whole messages wait until the last one leaves, so no cycle may be idle.
+  task automatic release_queued(int round);
+    int count;
+    int collector;
+    int expected;
+    realtime start;
+    ready_mode = READY_LOW;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int c = 0; c < 2; c++) begin
+        collector = c + 2 * (round % 2);
+        case (round)
+          0: count = 1 + rng.below(30);
+          1: count = 1;
+          default: count = c == 0 ? 1 + rng.below(3) : 25 + rng.below(6);
+        endcase
+        for (int i = 0; i < count; i++)
+          send_record(slice % 4, slice, collector, collector_template[slice*COLLECTORS+collector]);
+      end
+    settle();
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int c = 0; c < 2; c++)
+        send_flush(slice, c + 2 * (round % 2));
+    wait_all_idle();
+    wait_core(2000);
+    expected = board.messages + 2 * SLICES;
+    idle_cycles = 0;
+    idle_until_messages = expected;
+    idle_check_on = 1;
+    ready_mode = READY_HIGH;
+    start = $realtime;
+    while (board.messages < expected && $realtime - start < 5000.0)
+      @(negedge clk_inj);
+    idle_check_on = 0;
+    idle_until_messages = 1 << 30;
+    $display("backpressure: round %0d, %0d queued messages left in %0.1f ns with %0d idle cycles",
+             round, 2 * SLICES, $realtime - start, idle_cycles);
+    if (board.messages < expected)
+      board.fail($sformatf("round %0d: %0d of %0d queued messages left the export bus", round,
+                           2 * SLICES - (expected - board.messages), 2 * SLICES));
+    if (idle_cycles > 0)
+      board.fail($sformatf("round %0d: export bus idle %0d inject cycles with exp_ready high and whole messages queued",
+                           round, idle_cycles));
+  endtask
+
+  task automatic run_backpressure();
+    int baseline;
+    power_on();
+    configure_all(0);
+    wait_all_idle();
+    for (int round = 0; round < 3; round++)
+      release_queued(round);
+
+    // random exp_ready under saturated traffic
+    target_everything();
+    template_switch_permille = 2;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    generators(1);
+    wait_core(4000);
+
+    // export queues full: every stream must stop
+    ready_mode = READY_LOW;
+    wait_core(2500);
+    baseline = accepted[0] + accepted[1] + accepted[2] + accepted[3];
+    wait_core(1500);
+    if (accepted[0] + accepted[1] + accepted[2] + accepted[3] != baseline)
+      board.fail($sformatf("%0d words accepted 2.5 us into a stop of exp_ready",
+                           accepted[0] + accepted[1] + accepted[2] + accepted[3] - baseline));
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_core(3000);
+    finish_and_drain();
+  endtask
+
+  // Core reset in mid-traffic, short and long, with records to collectors that are no
+  // longer configured in the first cycle after it.
+  task automatic run_core_reset();
+    real widths [2] = '{1.3, 40.0};
+    power_on();
+    configure_all(0);
+    wait_all_idle();
+    target_everything();
+    template_switch_permille = 2;
+    generators(1);
+    wait_core(1500);
+    foreach (widths[k]) begin
+      generator_on[0] = 0;
+      wait_stream_idle(0);
+      wait_sop();
+      wait_inject(2);
+      generators(0);
+      fork
+        core_reset_pulse(widths[k]);
+      join_none
+      wait_core(READY_FALL_LIMIT + 2);
+      for (int s = 1; s < 4; s++)
+        while (pending[s].size() > (holding[s] ? 1 : 0))
+          void'(pending[s].pop_back());
+      configure_all(0);
+      for (int i = 0; i < 20; i++) begin
+        send_record(1, 7, i % 4, i % 8);
+        send_record(2, 7, 5, 0);
+        send_record(3, 7, 2, 31);
+      end
+      wait_all_idle();
+      wait_core(100);
+      generators(1);
+      wait_core(1500);
+    end
+    finish_and_drain();
+  endtask
+
+  task automatic run_inject_reset();
+    real widths [2] = '{1.5, 100.0};
+    power_on();
+    configure_all(0);
+    wait_all_idle();
+    target_everything();
+    template_switch_permille = 2;
+    generators(1);
+    wait_core(1500);
+    foreach (widths[k]) begin
+      wait_sop();
+      wait_inject(3);
+      inject_reset_pulse(widths[k]);
+      wait_core(1500);
+    end
+    finish_and_drain();
+    if (cut_messages == 0)
+      board.fail("no inject reset caught a message on the bus");
+  endtask
+
+  // Timer expiry and flush in the same and adjacent cycles as an append
+  task automatic run_timer_flush();
+    stream_word word;
+    longint previous;
+    int timeout;
+    power_on();
+    send_export_time(32'h0bad_cafe);
+    send_template(4, 0, rng.mask_of(12), 12, 8'h40);
+    send_template(4, 1, rng.mask_of(24), 24, 8'h41);
+    send_template(4, 2, rng.mask_of(6), 6, 8'h42);
+    send_header(4, 0, 40);
+    send_header(4, 1, 0);
+    send_header(4, 2, 25);
+    send_header(4, 3, 0);
+    wait_all_idle();
+    wait_core(50);
+
+    // gaps around the timeout on one collector
+    timeout = 40;
+    board.collectors[4*COLLECTORS+0].strict_timer = 1;
+    word = record_word(0, 4, 0, 0);
+    send(0, word);
+    wait_accepted(0, word.serial);
+    previous = core_cycle;
+    for (int pass = 0; pass < 2; pass++)
+      for (int gap = timeout - 4; gap <= timeout + 4; gap++) begin
+        word = record_word(0, 4, 0, pass == 0 ? 0 : 2);
+        word.not_before = previous + gap;
+        send(0, word);
+        wait_accepted(0, word.serial);
+        previous = core_cycle;
+      end
+    wait_core(3 * timeout);
+
+    // flush next to appends on one stream and racing another
+    send_record(0, 4, 1, 0);
+    send_record(0, 4, 1, 0);
+    send_flush(4, 1);
+    send_record(0, 4, 1, 2);
+    send_flush(4, 1);
+    send_record(0, 4, 1, 2);
+    send_record(0, 4, 1, 0);
+    send_flush(4, 1);
+    send_flush(4, 1);
+    send_record(0, 4, 1, 0);
+    settle();
+    for (int i = 0; i < 6; i++) begin
+      send_record(1, 4, 1, 2);
+      send_record(1, 4, 1, 2);
+      send_flush(4, 1);
+      send_record(0, 4, 1, 0);
+      wait_all_idle();
+    end
+    settle();
+    send_flush(4, 1);
+
+    // a flush landing on the timer's expiry
+    for (int delta = -2; delta <= 2; delta++) begin
+      word = record_word(0, 4, 2, 0);
+      send(0, word);
+      wait_accepted(0, word.serial);
+      word = flush_word(4, 2);
+      word.not_before = core_cycle + 25 + delta;
+      send(0, word);
+      wait_core(80);
+    end
+
+    // flush and timer while the other half drains
+    for (int i = 0; i < 41; i++)
+      send_record(0, 4, 3, 1);
+    for (int i = 0; i < 3; i++)
+      send_record(0, 4, 3, 0);
+    send_flush(4, 3);
+    for (int i = 0; i < 5; i++)
+      send_record(0, 4, 3, 0);
+    settle();
+    send_flush(4, 3);
+    for (int i = 0; i < 42; i++)
+      send_record(0, 4, 2, 1);
+    wait_core(300);
+    finish_and_drain();
+  endtask
+
+  // Configuration errors, drops and races
+  task automatic run_config();
+    stream_word word;
+    stream_word part0;
+    stream_word part1;
+    stream_word other0;
+    stream_word other1;
+    byte unsigned header [62];
+    power_on();
+
+    // records before any configuration
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 10; i++)
+        send_record(s, 1, i % 4, i % 8);
+    wait_all_idle();
+    wait_core(100);
+    send_export_time(32'h0102_0304);
+    configure_slice(1, 0);
+    configure_slice(2, 0);
+    configure_slice(3, 0);
+    wait_all_idle();
+
+    // configuration on streams 2 and 3 is dropped
+    for (int i = 0; i < 6; i++)
+      send_record(0, 1, 1, collector_template[5]);
+    settle();
+    send(2, template_word(1, collector_template[4], 32'h0000_00ff, 8, 8'h77));
+    make_header(1, 0, header);
+    header_words(8 + 0, header, 0, part0, part1);
+    send(2, part0);
+    send(2, part1);
+    send(2, flush_word(1, 1));
+    send(2, export_time_word(32'hdead_beef));
+    send(3, template_word(1, collector_template[5], 32'h0000_0fff, 3, 8'h78));
+    settle();
+    for (int i = 0; i < 8; i++) begin
+      send_record(0, 1, 0, collector_template[4]);
+      send_record(1, 1, 1, collector_template[5]);
+    end
+    settle();
+    send_flush(1, 0);
+    send_flush(1, 1);
+
+    // undefined kinds and opcodes, collectors 4 to 7, bad templates
+    for (int i = 0; i < 4; i++)
+      send_record(0, 1, 2, 0);
+    for (int s = 0; s < 4; s++) begin
+      word = record_word(s, 1, 2, 0);
+      word.meta[12:11] = 2'd2;
+      send(s, word);
+      word = record_word(s, 1, 2, 0);
+      word.meta[12:11] = 2'd3;
+      send(s, word);
+      word = record_word(s, 1, 4 + s, collector_template[4]);
+      send(s, word);
+    end
+    word = template_word(1, 0, 32'h0000_000f, 4, 8'h79);
+    word.meta[15:13] = 3'd5;
+    send(0, word);
+    make_header(1, 2, header);
+    header_words(8 + 2, header, 0, part0, part1);
+    part0.meta[15:13] = 3'd6;
+    part1.meta[15:13] = 3'd6;
+    send(0, part0);
+    send(0, part1);
+    word = flush_word(1, 2);
+    word.meta[15:13] = 3'd7;
+    send(0, word);
+    header_words(8 + 5, header, 0, part0, part1);
+    send(0, part0);
+    send(0, part1);
+    send(0, flush_word(1, 6));
+    send_template(1, 20, 32'h0000_ffff, 15, 8'h7a);
+    send_template(1, 21, 32'h0, 0, 8'h7b);
+    for (int i = 0; i < 4; i++) begin
+      send_record(0, 1, 2, 20);
+      send_record(0, 1, 2, 21);
+      send_record(0, 1, 2, 22);
+      send_record(0, 6, 3, 0);
+      send_record(0, 1, 2, 0);
+    end
+    settle();
+    send_flush(1, 2);
+    settle();
+
+    // two-part header rewrites racing records from other streams
+    target(1, 2, 0);
+    target(2, 2, 1);
+    generator_on[1] = 1;
+    generator_on[2] = 1;
+    for (int i = 0; i < 5; i++)
+      send_record(0, 2, 0, collector_template[8]);
+    make_header(2, 0, header);
+    header_words(16, header, 0, part0, part1);
+    send(0, part0);
+    for (int i = 0; i < 5; i++)
+      send_record(0, 2, 0, collector_template[8]);
+    send(0, part1);
+    for (int i = 0; i < 5; i++)
+      send_record(0, 2, 0, collector_template[8]);
+
+    // part 1 after another collector's part 0 is dropped, and that part 0 commits
+    make_header(2, 0, header);
+    header_words(16, header, 0, part0, part1);
+    make_header(2, 1, header);
+    header_words(17, header, 0, other0, other1);
+    send(0, part0);
+    send(0, other0);
+    send(0, part1);
+    for (int i = 0; i < 5; i++)
+      send_record(0, 2, 0, collector_template[8]);
+    send(0, other1);
+
+    // a part 0 for collector 5 between the two parts changes nothing
+    make_header(2, 0, header);
+    header_words(16, header, 0, part0, part1);
+    header_words(21, header, 0, other0, other1);
+    send(0, part0);
+    send(0, other0);
+    send(0, part1);
+    for (int i = 0; i < 5; i++)
+      send_record(0, 2, 0, collector_template[8]);
+    wait_stream_idle(0);
+    wait_core(200);
+    generator_on[1] = 0;
+    generator_on[2] = 0;
+    settle();
+    send_flush(2, 0);
+    send_flush(2, 1);
+    settle();
+    wait_core(300);
+    check_header_used(2, 0, 3);
+    check_header_used(2, 1, 2);
+
+    // template rewrite racing records of another stream
+    target(1, 3, 1);
+    target_templates[1].push_back(0);
+    generator_on[1] = 1;
+    for (int i = 0; i < 20; i++)
+      send_record(0, 3, 0, 0);
+    send_template(3, 0, rng.mask_of(11), 11, 8'h3f);
+    for (int i = 0; i < 20; i++)
+      send_record(0, 3, 0, 0);
+    wait_stream_idle(0);
+
+    // export time changed under traffic
+    send_export_time(32'h0a0b_0c0d);
+    for (int i = 0; i < 20; i++)
+      send_record(0, 3, 0, 0);
+    wait_stream_idle(0);
+    generator_on[1] = 0;
+    settle();
+    finish_and_drain();
+  endtask
+
+  // Every header written to a collector has carried messages
+  function automatic void check_header_used(int slice, int collector, int count);
+    collector_state state;
+    state = board.collectors[slice*COLLECTORS+collector];
+    if (state.versions.size() != count)
+      board.fail($sformatf("collector %0d.%0d has %0d headers written, expected %0d", slice, collector, state.versions.size(), count));
+    foreach (state.versions[i])
+      if (state.versions[i].messages == 0)
+        board.fail($sformatf("collector %0d.%0d: header %0d carried no message", slice, collector, i));
+      else
+        $display("config: collector %0d.%0d header %0d carried %0d messages", slice, collector, i, state.versions[i].messages);
+  endfunction
+
+  // Records of 32 bytes back to back to one collector while the others drain
+  task automatic run_append_rate();
+    longint widest;
+    int slow;
+    power_on();
+    send_export_time(32'h2222_0000);
+    send_template(6, 0, 32'hffff_ffff, 32, 8'h60);
+    for (int c = 0; c < COLLECTORS; c++)
+      send_header(6, c, 0);
+    wait_all_idle();
+    for (int c = 1; c < COLLECTORS; c++)
+      for (int i = 0; i < 30; i++)
+        send_record(1, 6, c, 0);
+    settle();
+
+    accept_log.delete();
+    accept_log_stream = 0;
+    for (int c = 1; c < COLLECTORS; c++)
+      send_flush(6, c);
+    for (int i = 0; i < 200; i++)
+      send_record(0, 6, 0, 0);
+    accept_log_on = 1;
+    wait_stream_idle(0);
+    accept_log_on = 0;
+
+    // The first 60 records fill two halves of collector 0, so none of them waits for a half
+    // to drain and the buffers in front of the slice take in each at once. The three other
+    // collectors drain meanwhile, so every gap between them must be one or two cycles.
+    widest = 0;
+    slow = 0;
+    for (int i = 4; i < 3 + 60 && i < accept_log.size(); i++) begin
+      if (accept_log[i] - accept_log[i-1] > widest)
+        widest = accept_log[i] - accept_log[i-1];
+      if (accept_log[i] - accept_log[i-1] == 2)
+        slow++;
+    end
+    $display("append rate: the first 60 records of 32 bytes took %0d cycles, %0d of them at two-cycle spacing, widest gap %0d cycles",
+             accept_log[62] - accept_log[3], slow, widest);
+    if (slow < 20)
+      board.fail($sformatf("only %0d two-cycle gaps: the other collectors' drains did not overlap the appends", slow));
+    if (widest > 2)
+      board.fail($sformatf("a gap of %0d cycles between appends while draining, over one per two cycles", widest));
+    settle();
+    finish_and_drain();
+  endtask
+
+  // All four streams on one slice
+  task automatic run_contention();
+    int first [4];
+    int counts [4];
+    int lowest;
+    int highest;
+    power_on();
+    configure_all(0);
+    wait_all_idle();
+    wait_core(100);
+
+    for (int s = 0; s < 4; s++) begin
+      target(s, 5, -1);
+      first[s] = accepted[s];
+    end
+    @(negedge clk_core);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 3; i++)
+        send(s, generated_record(s));
+    generators(1);
+    wait_core(3);
+    for (int s = 0; s < 4; s++)
+      if (accepted[s] - first[s] < 2)
+        board.fail($sformatf("stream %0d: %0d words accepted in the first two cycles to an idle slice, the skid buffer holds two",
+                             s, accepted[s] - first[s]));
+    wait_core(100);
+    for (int s = 0; s < 4; s++)
+      counts[s] = accepted[s];
+    wait_core(600);
+    lowest = 1 << 30;
+    highest = 0;
+    for (int s = 0; s < 4; s++) begin
+      counts[s] = accepted[s] - counts[s];
+      if (counts[s] < lowest)
+        lowest = counts[s];
+      if (counts[s] > highest)
+        highest = counts[s];
+    end
+    $display("contention: words accepted per stream in 600 cycles: %0d %0d %0d %0d", counts[0], counts[1], counts[2], counts[3]);
+    if (highest - lowest > 4)
+      board.fail("round-robin among four streams to one slice is uneven");
+    generators(0);
+    settle();
+
+    // all four streams into one collector, each with its own template
+    for (int s = 0; s < 4; s++) begin
+      target(s, 5, 2);
+      target_templates[s].push_back(2 * s + 1);
+    end
+    generators(1);
+    wait_core(800);
+    generators(0);
+    settle();
+    finish_and_drain();
+  endtask
+
+  // Mixed traffic with random exp_ready, flushes, timeouts, export times and header rewrites
+  task automatic run_random();
+    int timeouts [ALL_COLLECTORS];
+    int slice;
+    int collector;
+    power_on();
+    send_export_time(rng.next());
+    for (int i = 0; i < SLICES; i++) begin
+      for (int t = 0; t < 8; t++)
+        send_template(i, t, rng.mask_of(default_lengths[t]), default_lengths[t], 8'(i * 16 + t + 1));
+      for (int c = 0; c < COLLECTORS; c++) begin
+        timeouts[i*COLLECTORS+c] = rng.chance(40) ? 40 + rng.below(300) : 0;
+        send_header(i, c, timeouts[i*COLLECTORS+c]);
+        collector_template[i*COLLECTORS+c] = rng.below(8);
+      end
+    end
+    wait_all_idle();
+    target_everything();
+    template_switch_permille = 20;
+    short_gap_percent = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    generators(1);
+    for (int step = 0; step < 60; step++) begin
+      wait_core(100 + rng.below(100));
+      slice = rng.below(SLICES);
+      collector = rng.below(COLLECTORS);
+      case (rng.below(6))
+        0: send_flush(slice, collector);
+        1: send_export_time(rng.next());
+        2: send_header(slice, collector, timeouts[slice*COLLECTORS+collector]);
+        3: ready_percent = 30 + rng.below(71);
+        default: ;
+      endcase
+    end
+    finish_and_drain();
+  endtask
+
+  // Main
+
+  initial begin
+    int failures;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(seed * 32'h9e37_79b9 + 1);
+    board = new();
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_core_n = 1'b0;
+    rst_inj_n = 1'b0;
+    header_serial = 0;
+    template_switch_permille = 0;
+    short_gap_percent = 0;
+    accept_log_on = 0;
+    idle_check_on = 0;
+    idle_report = 1;
+    idle_until_messages = 1 << 30;
+    for (int s = 0; s < 4; s++)
+      generator_on[s] = 0;
+    for (int i = 0; i < ALL_COLLECTORS; i++)
+      collector_configured[i] = 0;
+    foreach (bench_mask[i, j]) begin
+      bench_mask[i][j] = 0;
+      bench_id[i][j] = 0;
+    end
+
+    failures = self_check("tests/cases");
+    if (failures != 0)
+      board.fail($sformatf("model self-check: %0d failures", failures));
+    else
+      $display("model self-check passed");
+
+    fork
+      generator(0);
+      generator(1);
+      generator(2);
+      generator(3);
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "sets": run_sets();
+      "closes": run_closes();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "inject_reset": run_inject_reset();
+      "timer_flush": run_timer_flush();
+      "config": run_config();
+      "append_rate": run_append_rate();
+      "contention": run_contention();
+      "random": run_random();
+      default: board.fail({"unknown test ", test_name});
+    endcase
+
+    board.summary();
+    $display("run %s: %0d core cycles, %0d export words, %0d messages cut by inject reset",
+             test_name, core_cycle, words_moved, cut_messages);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (board.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", board.errors);
+    $finish;
+  end
+
+  // Watchdog
+
+  initial begin
+    #300000.0;
+    $display("[%0t] ERROR watchdog: run %s did not finish in 300 us of simulated time", $realtime, test_name);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
