@@ -22,9 +22,10 @@ STAMP_synth_flow_exporter := $(call stamp,synth-flow_exporter,$(RTL_FILES) tools
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/eqcheck.mk
 
 .PHONY: all
-all: synth
+all: pnr-export_slice views-export_slice pnr-flow_exporter
 
 # Approved cell list
 build/celllist/approved.txt build/celllist/dont_use.txt &: $(STAMP_celllist)
@@ -54,3 +55,72 @@ cells-$(1): build/$(1)/synth/$(1).v
 	tclsh scripts/cell_report.tcl -out build/$(1)/synth/cells.txt $$<
 endef
 $(foreach level,$(LEVELS),$(eval $(call cell_report_rules,$(level))))
+
+# Cell-list report of each placed netlist (scan flops, buffers, taps)
+define placed_report_rules
+.PHONY: cells-placed-$(1)
+cells-placed-$(1): build/$(1)/pnr/5_stitch.v
+	tclsh scripts/cell_report.tcl -out build/$(1)/pnr/cells.txt $$<
+endef
+$(foreach level,$(LEVELS),$(eval $(call placed_report_rules,$(level))))
+
+# Floorplan and scan targets of the placed designs
+SLICE_PLACED := build/export_slice/pnr/5_stitch.def
+TOP_PLACED := build/flow_exporter/pnr/5_stitch.def
+
+.PHONY: check-floorplan-export_slice check-floorplan-flow_exporter check-floorplan-bad
+check-floorplan-export_slice: $(SLICE_PLACED)
+	CHECK_LEVEL=export_slice CHECK_DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl \
+		> build/export_slice/pnr/check_floorplan.log 2>&1 || { grep -E 'FAIL|rror' build/export_slice/pnr/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)' build/export_slice/pnr/check_floorplan.log
+
+check-floorplan-flow_exporter: $(TOP_PLACED) $(SLICE_LEF)
+	CHECK_LEVEL=flow_exporter CHECK_DEF=$< CHECK_LEF=$(SLICE_LEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
+		> build/flow_exporter/pnr/check_floorplan.log 2>&1 || { grep -E 'FAIL|rror' build/flow_exporter/pnr/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)' build/flow_exporter/pnr/check_floorplan.log
+
+# The check must reject the placed top with two record pins swapped.
+check-floorplan-bad: $(TOP_PLACED) $(SLICE_LEF)
+	mkdir -p build/cases
+	CASE_DEF=$(TOP_PLACED) CASE_LEF=$(SLICE_LEF) CASE_OUT=build/cases/pins_swapped.def \
+		openroad -no_splash -exit tests/cases/floorplan_pins_swapped.tcl > build/cases/pins_swapped.log 2>&1
+	if CHECK_LEVEL=flow_exporter CHECK_DEF=build/cases/pins_swapped.def CHECK_LEF=$(SLICE_LEF) \
+		openroad -no_splash -exit scripts/check_floorplan.tcl > build/cases/pins_swapped_check.log 2>&1; then \
+		echo "floorplan check passed a top with swapped pins"; exit 1; fi
+	grep -q 'FAIL pin_order' build/cases/pins_swapped_check.log
+	echo "floorplan check rejects the swapped pins as expected"
+
+# Layout pictures
+build/%/pnr/placed.png: build/%/pnr/5_stitch.def
+	DEF=$< PNG=$@ $(if $(filter flow_exporter,$*),EXTRA_LEF=$(SLICE_LEF)) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/layout_image.tcl > $@.log 2>&1
+
+# Early sign-off: constraints and taps of each placed level
+SIGNOFF_JOBS ?= 8
+
+.PHONY: early-export_slice early-flow_exporter
+early-export_slice: $(SLICE_PLACED)
+	signoff run signoff/export_slice.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early-export_slice
+
+early-flow_exporter: $(TOP_PLACED) views-export_slice
+	signoff run signoff/flow_exporter.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early-flow_exporter
+
+# Function: the bench on the RTL, its mutants and coverage
+.PHONY: function
+function:
+	signoff run signoff/flow_exporter.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Placed-netlist equivalence, scan held off
+.PHONY: equiv-placed
+equiv-placed: $(SLICE_PLACED) $(TOP_PLACED)
+	$(MAKE) equiv-export_slice EQUIV_NETLIST_export_slice=build/export_slice/pnr/5_stitch.v \
+		EQUIV_RUN_export_slice=placed EQUIV_SCAN_export_slice=1
+	$(MAKE) equiv-flow_exporter EQUIV_NETLIST_flow_exporter=build/flow_exporter/pnr/5_stitch.v \
+		EQUIV_RUN_flow_exporter=placed EQUIV_SCAN_flow_exporter=1
+
+# The README's test command, run by CI
+.PHONY: test
+test: celllist celllist-bad function \
+	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice scan-shift-export_slice scan-shift-bad \
+	cells-flow_exporter cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad scan-shift-flow_exporter \
+	equiv-placed equiv-bad early-export_slice early-flow_exporter

@@ -76,7 +76,8 @@ Bits        Field
 
 Bits ``5:0`` together are the collector number. A collector is valid once
 its header has been written (see below) and while its number within the
-slice is below ``COLLECTORS`` (4 in this product). A template is valid once
+slice is below ``COLLECTORS``, which is 2 in this product (collectors 0
+and 1 of each slice, 16 in all). A template is valid once
 it has been written with a correct length.
 
 A word is accepted and dropped, with no other effect, when it is
@@ -110,7 +111,10 @@ Opcode Name              Payload and effect
                          inactivity timeout in core cycles (0: no timeout). If
                          the staging register holds part 0 of the same
                          collector, the whole header is committed as described
-                         below; otherwise the packet is dropped.
+                         below; otherwise the packet is dropped. The staging
+                         register keeps part 0 after a commit, so a later
+                         part 1 alone commits again with the same bytes 0 to
+                         31.
 3      flush             Collector in ``meta[5:0]``. The collector's open
                          message is closed if it holds a record.
 4      export time       ``data[31:0]`` becomes the export time of every slice.

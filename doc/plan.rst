@@ -5,8 +5,8 @@ The engine packs merged flow records into IPFIX messages over UDP/IPv4 and
 hands them to the injection port. It is built in two levels. The top,
 ``flow_exporter``, takes four 256-bit record streams, steers each word to one
 of eight copies of the hardened slice ``export_slice``, and arbitrates the
-slices' export queues onto one 256-bit export bus. A slice owns four
-collectors, compacts each record's selected bytes, appends them to its
+slices' export queues onto one 256-bit export bus. A slice owns
+``COLLECTORS`` collectors (two in this product, see Sizing), compacts each record's selected bytes, appends them to its
 collector's message in SRAM, and drains finished messages into a two-clock
 export queue. What is seen at the ports is specified in the interface
 document (*Interface of the flow-telemetry export engine*); this document
@@ -60,12 +60,14 @@ Cycle Stage                                                         Where
 2     round-robin choice, 4:1 mux, steer register                   top
 3     flight register                                               top
 4     slice input register; issue decision, template SRAM address  slice
-5     template SRAM read, output registered                         slice
-6     prefix counts of the mask; offset advance; close decision    slice
-7     crossbar: compacted bytes, rotated to the collector's offset slice
-8     merge into the residue word                                   slice
-9     buffer write of a completed word; lane sums                  slice
-10    checksum accumulate; close marker completes                  slice
+5     template SRAM read; first prefix-count step                   slice
+6     prefix counts; offset advance; close decision; snapshot       slice
+7     crossbar: compacted bytes, rotated to the collector's offset; slice
+      merge masks decoded
+8     merge into the residue word; lane part-sums                   slice
+9     buffer write of a completed word; lane sum                    slice
+10    checksum accumulate and first fold                            slice
+11    second fold; closed half handed to the drain                  slice
 ===== ============================================================= ==========
 
 A record whose template differs from the collector's open set first sends a
@@ -88,12 +90,14 @@ A record to an invalid collector or template is dropped here. A record to
 collector *c* is held while any of these is true:
 
 * a header commit for any collector is waiting;
-* collector *c* has no filling half and no free half;
+* a flush of *c* is waiting;
 * *c*'s other half is not free and the record might close *c*'s message:
-  the committed byte count of *c*, plus 36 bytes for each slot of *c* in
-  cycles 5 and 6 and for this record, would exceed 1,024, or *c*'s set
-  count plus those slots would exceed 4;
-* the drain is reading and this is an odd cycle (see the message buffer).
+  the committed byte count of *c*, plus 32 bytes for each record slot and
+  4 for each set-header slot of *c* in cycles 5 and 6, plus 36 for this
+  record, would exceed 1,024, or *c*'s set count plus those slots would
+  exceed 4;
+* the drain is reading and this is an odd cycle (see the message buffer);
+* a template was written in the previous cycle.
 
 The third rule is conservative: it lets a close happen at cycle 6 only when
 the other half is already free, so the pipeline behind the issue stage
@@ -132,6 +136,13 @@ land in a closed half:
 * A flush request or an expired timer closes a message with at least one
   record, in a cycle whose slot does not belong to that collector, and only
   while the other half is free; otherwise it waits.
+
+Flush and timer closes also wait while the slot now in cycle 5 might close
+the same collector, and while a set-header slot's record is still to come.
+Any slot of the collector in cycle 6, a set-header slot included, restarts
+its timer. After a template write every collector's last issued template is
+forgotten, so the next record to each sends a set-header slot, which
+appends nothing if the template ID has not changed.
 
 A close sends a close marker down the pipeline with its slot. At close the
 byte count, set count, set positions and lengths, first set ID and the
@@ -175,8 +186,8 @@ a lane's byte order matches the message's. The lane sum is added to the
 collector's running ones' complement sum in cycle 10. When a close marker
 reaches cycle 10, every earlier slot's bytes are in the running sum and
 every completed word is in the buffer: the sum is copied into the snapshot,
-the running sum restarts with the marker's own slot, and the closed half is
-handed to the drain. The running sum covers the records and the set headers
+the running sum restarts with the marker's own slot, and after a second fold
+in cycle 11 the closed half is handed to the drain. The running sum covers the records and the set headers
 appended after the first, with their lengths as zero; the drain adds the
 rest.
 

@@ -5,7 +5,7 @@
 // checksum (cycles 10 and 11) without any stall behind the issue stage.
 
 module export_slice #(
-    parameter COLLECTORS = 4
+    parameter COLLECTORS = 2
 ) (
     input  wire         clk_core,
     input  wire         clk_inj,
