@@ -6,9 +6,9 @@ hands them to the injection port. It is built in two levels. The top,
 ``flow_exporter``, takes four 256-bit record streams, steers each word to one
 of eight copies of the hardened slice ``export_slice``, and arbitrates the
 slices' export queues onto one 256-bit export bus. A slice owns
-``COLLECTORS`` collectors (two in this product, see Sizing), compacts each record's selected bytes, appends them to its
-collector's message in SRAM, and drains finished messages into a two-clock
-export queue. What is seen at the ports is specified in the interface
+``COLLECTORS`` collectors (two in this product, see Sizing), compacts each
+record's selected bytes, appends them to its collector's message in SRAM,
+and drains finished messages into a two-clock export queue. What is seen at the ports is specified in the interface
 document (*Interface of the flow-telemetry export engine*); this document
 describes how the engine is built and why.
 
@@ -221,6 +221,30 @@ half. If the queue is full it waits. If the queue's inject side is being
 reset, it stops and restarts the same message from word 0 once the queue
 has been cleared.
 
+The drain sees, for each collector, the snapshot of its closed half, held
+from the hand-off until the drain is done with it:
+
+================= ====== ===================================================
+Field             Bits   Meaning
+================= ====== ===================================================
+byte count        11     message length, 63 to 1,024
+sequence          32     records sent in earlier messages, modulo 2^32
+sets              3      1 to 4
+first set ID      8      template ID of the first set
+set positions     3x10   byte position of the set headers of sets 2 to 4
+set lengths       4x11   each set's length, its header included
+checksum          16     folded ones' complement sum of bytes 62 onwards as
+                         appended, later set-length bytes taken as zero
+closing residue   256    the last partial word, zero above the message
+header            496    the collector's 62 header bytes
+================= ====== ===================================================
+
+A hand-off names the collector and the half. When the message's descriptor
+is in the queue the drain reports the collector done, which frees the half
+and its closing residue in the next cycle. The drain reads the buffer
+through a request that is accepted in any cycle without an append write,
+and gets the word one cycle later.
+
 Export queue
 ~~~~~~~~~~~~
 
@@ -291,3 +315,113 @@ project's own, because the kit's register file model has the wrong ports and
 the kit's RAM models merge a write into the old word. The macros' Liberty is
 a single typical view, so timing through them carries a 10% derate and is an
 estimate.
+
+Sizing
+------
+
+``COLLECTORS`` sets the size of a slice, and the product's value is chosen
+among 2 to 4 to bring the whole design nearest the planned 233,000 cells
+(five and six collectors need a second pair of buffer macros). First
+synthesis gave 29,583, 33,172 and 37,307 cells a slice at 2, 3 and 4
+collectors, and 27,114 at the top, so the design comes to 263,770, 292,482
+or 325,570 cells. The product therefore has two collectors a slice. Each
+collector costs about 1,400 registers, mostly its 62-byte header register,
+its 32-byte closing residue and its residue word.
+
+Slice port budgets
+------------------
+
+Every slice port has a flop behind it, and the top has a flop at the other
+end, so one cycle of the port's clock is shared between the levels. The top's
+part is the longer one. A south-row slice sits one row and a channel below
+the band, about 150 um of M7 with a repeater in the channel: about 60 ps of
+clock-to-output, 150 ps for two drivers and the wire, 50 ps of skew between
+the two trees and 5% derate, about 280 ps. The slice's part is the pin wire
+and at most one buffer ahead of its port flop, about 100 ps with setup.
+The top gets 60% of the period and the slice the rest, less the
+uncertainty:
+
+========== ======== ====================== ===================
+Clock      Period   Input and output delay Left to the slice
+========== ======== ====================== ===================
+clk_core   1000 ps  600 ps                 370 ps
+clk_inj    1280 ps  768 ps                 474 ps
+========== ======== ====================== ===================
+
+Inputs have a minimum delay of 30 ps, the top's fast clock-to-output, and
+outputs a minimum of 0. Scan ports get 2.0 ns of the 5 ns shift cycle on
+each side. The budgets count from the mean clock arrival at the slice's
+registers, as the top's own budgets do.
+
+Floorplan
+---------
+
+Slice. The core is sized for 47% starting utilization: the standard-cell
+area after the scan swap (5,344 um2 at two collectors) over 0.47, plus the
+3,813 um2 of macros, with the aspect set by the two 84 um buffer macros. The
+result is a 109.728 x 149.040 um die with a 105.41 x 144.72 um core. The
+two 256x128 macros stand on the west and east edges, pins facing the
+datapath, each holding one half of the buffer word. The template SRAM sits
+under the record pins in the north-west, and the four register files stand
+in a row under the queue pins in the north-east: a column of four 28 um
+banks does not fit beside the east buffer macro. Every macro has a 2 um
+halo. Signal pins are on the north edge on M5, record side west and queue
+side east, and the scan pins on the south edge.
+
+Top. The eight slices stand in two rows of four under a 57.8 um north band,
+all with their pins facing north. The die is 478.224 x 367.740 um (1.300:1),
+with 11.664 um channels between columns and 7.560 um between the rows. The
+record streams enter the band in the flow cache's order from the west and
+the export bus leaves it in the east. Slices 0 to 3 form the north row and 4
+to 7 the south row, column by slice number modulo 4, which is how the
+distributor and the arbiter number their band stages.
+
+Power
+-----
+
+The 3% static drop allowed on each rail is split between the levels,
+because their drops add: 1.0% inside a slice, from its M6 pins, and 2.0% at
+the top, from the M9 bumps to the slices' pins. The slice's grid uses M1
+and M2 rails and M5 and M6 straps at a 5.4 um pitch, with its supply pins on
+M6. The top adds M8 and M9 straps over the whole die, with via stacks down
+to the slices' M6 pins. Macro power for the analysis is the specification's
+estimate: 3 mW for each 256x128, 1.5 mW for each 64x64 and 0.5 mW for each
+32x46.
+
+Scan and clock gating
+---------------------
+
+Every flop is an SDFH scan flop, swapped in after the floorplan. Chains are
+stitched by location after global placement, one clock domain a chain, in a
+serpentine over strips of equal flop count that starts and ends near the
+south scan pins. A synchronizer's first stage always sits directly ahead of
+its second stage, so no chain ends on it. SDFH has only an inverting output,
+so each chain inverts once per flop.
+
+============== ============ =================== ==========================
+Level          Chains       Flops a chain        Ports
+============== ============ =================== ==========================
+export_slice   8 clk_core   1,045 or 1,046       scan_in/out 0 to 7
+export_slice   1 clk_inj    329                  scan_in/out 8
+flow_exporter  4 clk_core   1,697 or 1,698       scan_in/out 72 to 75
+flow_exporter  2 clk_inj    2,178 or 2,179       scan_in/out 76 and 77
+============== ============ =================== ==========================
+
+The slices' chains go straight from the top's scan ports to the slices'
+ports, so the top has 78 chains in all. Clock gates are ICG cells behind the
+``clock_gate`` wrapper, with ``scan_en`` on their test enable. They gate the
+pipeline stages, the FIFO and skid entries, the residue and closing-residue
+words, the merge selects, the header and snapshot registers and the output
+words.
+
+Approved cell list
+------------------
+
+The list is built by ``scripts/cell_list.tcl`` from the installed library:
+it reads the Liberty files for function, drive and threshold, and the kit's
+transistor netlists for series stacks. It drops logic below x1 drive, every
+cell with four devices in series between an output and a rail, SLVT flops,
+latches and clock gates, and flops with no rising-edge scan twin. Of 887
+cells, 376 stay. ``scripts/cell_report.tcl`` then reports, for each
+netlist, the unapproved instances, which must be none, and the SLVT share
+of combinational logic, which must stay within 35%.

@@ -32,3 +32,29 @@ name = "export_slice"
 lef = "build/export_slice/views/export_slice.lef"
 gds = "build/export_slice/final/export_slice.gds"
 lib = { slow = "build/export_slice/views/export_slice_slow.lib", fast = "build/export_slice/views/export_slice_fast.lib", typical = "build/export_slice/views/export_slice_typical.lib" }
+
+# Port budgets in shift mode and the ports' drivers and loads. The
+# functional budgets of rec* and exp* are the specification's, in the
+# included limits.
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "rec*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "exp*"
+modes = ["shift"]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

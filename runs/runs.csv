@@ -1,0 +1,11 @@
+run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,note
+R01,f904199,export_slice,synthesis,-16 (estimate),,,,,8442 (cells),COLLECTORS=2: 29583 cells
+R01,f904199,export_slice,synthesis,-2 (estimate),,,,,9088 (cells),COLLECTORS=3: 33172 cells
+R01,f904199,export_slice,synthesis,-29 (estimate),,,,,9776 (cells),COLLECTORS=4: 37307 cells
+R01,f904199,flow_exporter,synthesis,+16 (estimate),,,,,4798 (cells),27114 cells with the slices as black boxes
+R02,2f3b9b6*,export_slice,global placement,-4.1,-4.1,+21.5,,,19374 (die),COLLECTORS=4 before stitching; ideal clocks
+R02,2f3b9b6*,flow_exporter,global placement,-81.9,-81.9,-8.1,,,203639 (die),COLLECTORS=4; flight register to slice 4 over the north row
+R03,ac233cb*,export_slice,scan stitch,-22.9,-46.9,,,,19374 (die),COLLECTORS=4; SI loads on critical QN nets
+R03,ac233cb*,flow_exporter,scan stitch,-19.5,,,,,203639 (die),COLLECTORS=4
+R04,d891f26,export_slice,scan stitch,-7.4,-7.4,+21.5,,,16354 (die),COLLECTORS=2; 46.7% starting utilization
+R04,d891f26,flow_exporter,scan stitch,+85.2,0.0,-7.8,,,175862 (die),COLLECTORS=2; 1.300:1; hold before the clock tree
