@@ -54,3 +54,27 @@ $(TOP_SIM)/scan_shift.log: $(TOP_PNR)/5_stitch.v $(SLICE_PNR)/5_stitch.v $(TOP_S
 .PHONY: scan-shift-export_slice scan-shift-flow_exporter
 scan-shift-export_slice: $(SLICE_SIM)/scan_shift.log
 scan-shift-flow_exporter: $(TOP_SIM)/scan_shift.log
+
+# Four-state reset check of the RTL with Poppy: no control output unknown
+# after both resets. reset-x-bad shows the check failing on a corrupted output.
+RESET_SIM := build/flow_exporter/sim
+STAMP_reset_x := $(call stamp,reset-x,tests/reset_x_tb.sv $(RTL_FILES) $(MACRO_MODELS) tools/sim.mk)
+reset_x = mkdir -p $(RESET_SIM) && \
+	$(POPPY) sim --threads $(SIM_THREADS) --seed 1 --top reset_x_tb tests/reset_x_tb.sv $(RTL_FILES) \
+		$(foreach model,$(SIM_CELL_MODELS) $(MACRO_MODELS),-v $(model)) $(1) > $(2) 2>&1
+
+$(RESET_SIM)/reset_x.log: $(STAMP_reset_x) $(SIM_CELL_MODELS)
+	@$(call reset_x,,$@.tmp) || { cat $@.tmp; exit 1; }
+	@grep -q '^RESET CHECK PASS' $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^reset check' $@
+
+.PHONY: reset-x reset-x-bad
+reset-x: $(RESET_SIM)/reset_x.log
+
+reset-x-bad: $(SIM_CELL_MODELS)
+	@if $(call reset_x,+corrupt=rec0_ready,$(RESET_SIM)/reset_x_bad.log) \
+		&& ! grep -q '^RESET CHECK FAIL' $(RESET_SIM)/reset_x_bad.log; then \
+		echo "reset check passed a corrupted output"; exit 1; fi
+	@grep -q '^RESET CHECK FAIL' $(RESET_SIM)/reset_x_bad.log
+	@echo "reset check rejects an unknown rec0_ready as expected"
