@@ -123,4 +123,4 @@ equiv-placed: $(SLICE_PLACED) $(TOP_PLACED)
 test: celllist celllist-bad function \
 	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice scan-shift-export_slice scan-shift-bad \
 	cells-flow_exporter cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad scan-shift-flow_exporter \
-	equiv-placed equiv-bad early-export_slice early-flow_exporter
+	reset-x reset-x-bad equiv-placed equiv-bad early-export_slice early-flow_exporter

@@ -405,13 +405,13 @@ module export_queue (
     // core side
     gray_commit_pointer_one_bit: assert property (@(posedge clk_core)
         core_defined && !request_core |=> $countones(descriptor_gray ^ $past(descriptor_gray)) <= 1);
-    no_write_when_full: assert property (@(posedge clk_core) disable iff (rst_core || !core_defined)
+    no_write_when_full: assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0 || !core_defined)
         write_fire |-> words_used < 7'd64);
-    no_write_while_clearing: assert property (@(posedge clk_core) disable iff (rst_core || !core_defined)
+    no_write_while_clearing: assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0 || !core_defined)
         write_fire || commit_fire |-> !queue_clearing);
-    descriptors_never_overflow: assert property (@(posedge clk_core) disable iff (rst_core || !core_defined)
+    descriptors_never_overflow: assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0 || !core_defined)
         commit_fire |-> descriptors_used < 4'd8);
-    commit_matches_words: assert property (@(posedge clk_core) disable iff (rst_core || !core_defined)
+    commit_matches_words: assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0 || !core_defined)
         commit_fire |-> (write_pointer - committed_pointer) == {1'b0, queue_commit_words} && queue_commit_words != 6'd0 && queue_commit_words <= 6'd32);
 
     // inject side
@@ -419,19 +419,19 @@ module export_queue (
         inject_defined && !clear_inject |=> $countones(read_gray ^ $past(read_gray)) <= 1);
     gray_retire_pointer_one_bit: assert property (@(posedge clk_inj)
         inject_defined && !clear_inject |=> $countones(retire_gray ^ $past(retire_gray)) <= 1);
-    no_credit_without_message: assert property (@(posedge clk_inj) disable iff (rst_inj)
+    no_credit_without_message: assert property (@(posedge clk_inj) disable iff (rst_inj !== 1'b0 || !inject_defined)
         read_fire |-> retire_pointer != announce_pointer);
-    no_credit_unless_running: assert property (@(posedge clk_inj) disable iff (rst_inj)
+    no_credit_unless_running: assert property (@(posedge clk_inj) disable iff (rst_inj !== 1'b0 || !inject_defined)
         credit_taken |-> running);
-    no_grant_without_announcement: assert property (@(posedge clk_inj) disable iff (rst_inj)
+    no_grant_without_announcement: assert property (@(posedge clk_inj) disable iff (rst_inj !== 1'b0 || !inject_defined)
         grant_taken && running |-> announce_credits < ANNOUNCE_CREDITS);
-    announcement_credits_in_range: assert property (@(posedge clk_inj) disable iff (rst_inj)
+    announcement_credits_in_range: assert property (@(posedge clk_inj) disable iff (rst_inj !== 1'b0 || !inject_defined)
         announce_credits <= ANNOUNCE_CREDITS);
-    visible_descriptors_in_range: assert property (@(posedge clk_inj) disable iff (rst_inj)
+    visible_descriptors_in_range: assert property (@(posedge clk_inj) disable iff (rst_inj !== 1'b0 || !inject_defined)
         running |-> descriptors_visible <= DESCRIPTORS);
-    word_three_cycles_after_credit: assert property (@(posedge clk_inj) disable iff (rst_inj)
+    word_three_cycles_after_credit: assert property (@(posedge clk_inj) disable iff (rst_inj !== 1'b0 || !inject_defined)
         $past(read_fire, 2) && !$past(rst_inj) |-> queue_valid);
-    no_word_without_credit: assert property (@(posedge clk_inj) disable iff (rst_inj)
+    no_word_without_credit: assert property (@(posedge clk_inj) disable iff (rst_inj !== 1'b0 || !inject_defined)
         queue_valid |-> $past(read_fire, 2));
 `endif
 
