@@ -31,7 +31,6 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 # budgets"): the top takes 60% of each cycle
 [[timing.port]]
 name = "scan*"
-modes = ["shift"]
 input_ns = [0.03, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"

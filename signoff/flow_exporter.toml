@@ -33,12 +33,11 @@ lef = "build/export_slice/views/export_slice.lef"
 gds = "build/export_slice/final/export_slice.gds"
 lib = { slow = "build/export_slice/views/export_slice_slow.lib", fast = "build/export_slice/views/export_slice_fast.lib", typical = "build/export_slice/views/export_slice_typical.lib" }
 
-# Port budgets in shift mode and the ports' drivers and loads. The
+# Scan and shift-mode port budgets, and the ports' drivers and loads. The
 # functional budgets of rec* and exp* are the specification's, in the
 # included limits.
 [[timing.port]]
 name = "scan*"
-modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 
