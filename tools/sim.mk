@@ -78,3 +78,63 @@ reset-x-bad: $(SIM_CELL_MODELS)
 		echo "reset check passed a corrupted output"; exit 1; fi
 	@grep -q '^RESET CHECK FAIL' $(RESET_SIM)/reset_x_bad.log
 	@echo "reset check rejects an unknown rec0_ready as expected"
+
+# RTL runs with Poppy, four-state: the testbench's runs, as listed in
+# designs/flow_exporter.json, and the record latency harness
+RTL_BENCH_SOURCES := model/flow_model_pkg.sv tb/flow_bench_pkg.sv
+rtl_sim = $(POPPY) sim --threads $(SIM_THREADS) --seed 1 --top $(1) $(RTL_FILES) \
+	$(foreach model,$(SIM_CELL_MODELS) $(MACRO_MODELS),-v $(model)) $(RTL_BENCH_SOURCES) $(2)
+
+# $(call bench_sim,RUNS,FOLDER): one run for each line of RUNS. A run passes
+# when Poppy exits 0 and the last line it prints is BENCH PASS.
+bench_sim = passed=0; failed=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+		log=$(2)/$$name.log; \
+		start=$$(date +%s.%N); \
+		$(call rtl_sim,flow_exporter_tb,tb/flow_exporter_tb.sv) $$run +period_ns=1 > $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$status -eq 0 ] && [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+			verdict=PASS; passed=$$((passed + 1)); else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		printf '%s %-20s %6.1f s  %s\n' $$verdict $$name $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done < $(1); \
+	echo "bench-sim: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+BENCH_SIM := build/flow_exporter/sim/bench
+.PHONY: bench-sim bench-sim-bad
+bench-sim: $(SIM_CELL_MODELS)
+	@mkdir -p $(BENCH_SIM)
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/flow_exporter.json"))["bench"]["plusargs"]))' \
+		> $(BENCH_SIM)/runs.txt
+	@$(call bench_sim,$(BENCH_SIM)/runs.txt,$(BENCH_SIM))
+
+# The runner must fail a run that ends in BENCH FAIL.
+bench-sim-bad: $(SIM_CELL_MODELS)
+	@mkdir -p $(BENCH_SIM)/bad
+	@echo "+test=no_such_run" > $(BENCH_SIM)/bad/runs.txt
+	@if ($(call bench_sim,$(BENCH_SIM)/bad/runs.txt,$(BENCH_SIM)/bad)) > $(BENCH_SIM)/bad/summary.txt; then \
+		cat $(BENCH_SIM)/bad/summary.txt; echo "bench runner passed a failing run"; exit 1; fi
+	@grep -q '^bench-sim: 0 passed, 1 failed' $(BENCH_SIM)/bad/summary.txt
+	@echo "bench runner fails +test=no_such_run as expected"
+
+# Record latency from the top port to the collector's residue or buffer write
+# register, measured by probes inside the slices. latency-bad shows the check
+# failing when the probes see every storage two cycles late.
+LATENCY_SIM := build/flow_exporter/sim/latency
+LATENCY_SOURCES := tests/latency/latency_probe.sv tests/latency/latency_tb.sv
+latency_run = mkdir -p $(LATENCY_SIM) && $(call rtl_sim,latency_tb,$(LATENCY_SOURCES)) $(1) > $(2) 2>&1
+
+.PHONY: latency latency-bad
+latency: $(SIM_CELL_MODELS)
+	@$(call latency_run,,$(LATENCY_SIM)/latency.log) || { cat $(LATENCY_SIM)/latency.log; exit 1; }
+	@grep -q '^LATENCY PASS' $(LATENCY_SIM)/latency.log || { cat $(LATENCY_SIM)/latency.log; exit 1; }
+	@grep -E '^latency: [0-9]+ records|^FIGURE' $(LATENCY_SIM)/latency.log
+
+latency-bad: $(SIM_CELL_MODELS)
+	@if $(call latency_run,-f tests/cases/latency_late_store.f,$(LATENCY_SIM)/latency_bad.log) \
+		&& ! grep -q '^LATENCY FAIL' $(LATENCY_SIM)/latency_bad.log; then \
+		echo "latency check passed storage seen two cycles late"; exit 1; fi
+	@grep -q 'over the bound of 10' $(LATENCY_SIM)/latency_bad.log
+	@grep -q '^LATENCY FAIL' $(LATENCY_SIM)/latency_bad.log
+	@echo "latency check rejects tests/cases/latency_late_store.f as expected"
