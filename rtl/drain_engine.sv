@@ -350,19 +350,24 @@ module drain_engine #(
     reg  [31:0]  later_mask;
     reg  [255:0] later_value;
     integer lane;
+    integer byte_lane;
     integer set;
 
+    // Written as a compare on every lane, because one of the Verilog readers
+    // used for sign-off writes zeros for a part-select with a variable offset.
     always @(*) begin
         later_mask = 32'd0;
         later_value = 256'd0;
         for (set = 0; set < 3; set = set + 1) begin
-            if (later_enable[set] && (high_word[set] == word_index)) begin
-                later_mask[high_lane[set]] = 1'b1;
-                later_value[high_lane[set]*8 +: 8] = {5'd0, later_length[set][10:8]};
-            end
-            if (later_enable[set] && (low_word[set] == word_index)) begin
-                later_mask[low_lane[set]] = 1'b1;
-                later_value[low_lane[set]*8 +: 8] = later_length[set][7:0];
+            for (byte_lane = 0; byte_lane < 32; byte_lane = byte_lane + 1) begin
+                if (later_enable[set] && (high_word[set] == word_index) && (high_lane[set] == 5'(byte_lane))) begin
+                    later_mask[byte_lane] = 1'b1;
+                    later_value[byte_lane*8 +: 8] = {5'd0, later_length[set][10:8]};
+                end
+                if (later_enable[set] && (low_word[set] == word_index) && (low_lane[set] == 5'(byte_lane))) begin
+                    later_mask[byte_lane] = 1'b1;
+                    later_value[byte_lane*8 +: 8] = later_length[set][7:0];
+                end
             end
         end
     end
