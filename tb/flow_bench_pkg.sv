@@ -4,7 +4,7 @@ package flow_bench_pkg;
 
   localparam int STREAMS = 4;
   localparam int SLICES = 8;
-  localparam int COLLECTORS = 4;
+  localparam int COLLECTORS = 2;
   localparam int TEMPLATES = 32;
   localparam int ALL_COLLECTORS = SLICES * COLLECTORS;
 

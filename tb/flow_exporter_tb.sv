@@ -8,6 +8,7 @@ module flow_exporter_tb;
   localparam real INJECT_PERIOD_NS = 1.28;
   localparam int READY_FALL_LIMIT = 8;
   localparam int READY_HOLD_AFTER_RESET = 24;
+  localparam int NEW_SET_GAP_LIMIT = 8;
   localparam real LATENCY_BOUND_NS = 100.0;
   localparam real THROUGHPUT_GOAL_GBPS = 190.0;
 
@@ -550,7 +551,7 @@ module flow_exporter_tb;
     send(0, export_time_word(value));
   endfunction
 
-  // Eight templates per slice with these lengths, and four collectors.
+  // Eight templates per slice with these lengths
   int default_lengths [8] = '{5, 9, 13, 16, 20, 24, 28, 32};
 
   function automatic void configure_slice(int slice, int timeout);
@@ -909,29 +910,29 @@ module flow_exporter_tb;
 
     // 37 records of 26 bytes fill 1,024 bytes exactly, twice, then 5 records end on word 6
     for (int i = 0; i < 79; i++)
-      send_record(0, 2, 2, 5);
-    send_flush(2, 2);
-    send_record(0, 2, 2, 3);
-    send_record(0, 2, 2, 3);
-    send_flush(2, 2);
+      send_record(0, 2, 0, 5);
+    send_flush(2, 0);
+    send_record(0, 2, 0, 3);
+    send_record(0, 2, 0, 3);
+    send_flush(2, 0);
     for (int i = 0; i < 21; i++)
-      send_record(0, 2, 2, 5);
-    send_flush(2, 2);
+      send_record(0, 2, 0, 5);
+    send_flush(2, 0);
     settle();
 
     // odd lengths at odd offsets from two streams, flushed now and then
-    target(1, 2, 3);
+    target(1, 2, 1);
     target_templates[1] = '{2, 3, 4, 6, 7};
     generator_on[1] = 1;
     for (int i = 0; i < 240; i++) begin
-      send_record(0, 2, 3, target_templates[1][(i * 7 + i / 5) % 5]);
+      send_record(0, 2, 1, target_templates[1][(i * 7 + i / 5) % 5]);
       if (i % 23 == 22)
-        send_flush(2, 3);
+        send_flush(2, 1);
     end
     wait_stream_idle(0);
     generator_on[1] = 0;
     settle();
-    send_flush(2, 3);
+    send_flush(2, 1);
 
     // a message whose UDP checksum computes to zero, even and odd length
     send_zero_checksum_record(3, 0, 0);
@@ -957,21 +958,26 @@ module flow_exporter_tb;
     send_template(1, 2, rng.mask_of(12), 12, 8'h12);
     send_template(1, 3, rng.mask_of(16), 16, 8'h13);
     send_template(1, 4, rng.mask_of(20), 20, 8'h14);
-    for (int c = 0; c < COLLECTORS; c++)
+    send_template(5, 0, 32'hffff_ffff, 32, 8'h50);
+    for (int c = 0; c < COLLECTORS; c++) begin
       send_header(1, c, 0);
+      send_header(5, c, 0);
+    end
     wait_all_idle();
 
-    // four collectors closing in consecutive cycles
+    // both collectors of two slices closing in consecutive cycles
     for (int s = 0; s < 4; s++)
       for (int i = 0; i < 30; i++)
-        send_record(s, 1, s, 0);
+        send_record(s, s < 2 ? 1 : 5, s % 2, 0);
     settle();
     for (int s = 0; s < 4; s++)
       for (int i = 0; i < 11; i++)
-        send_record(s, 1, s, 0);
+        send_record(s, s < 2 ? 1 : 5, s % 2, 0);
     settle();
-    for (int c = 0; c < COLLECTORS; c++)
+    for (int c = 0; c < COLLECTORS; c++) begin
       send_flush(1, c);
+      send_flush(5, c);
+    end
     settle();
 
     // a fifth-set close behind a full drain, the new half filling meanwhile
@@ -1002,25 +1008,23 @@ module flow_exporter_tb;
   // rises, whole messages wait until the last one leaves, so no cycle may be idle.
   task automatic release_queued(int round);
     int count;
-    int collector;
     int expected;
     realtime start;
     ready_mode = READY_LOW;
     for (int slice = 0; slice < SLICES; slice++)
       for (int c = 0; c < 2; c++) begin
-        collector = c + 2 * (round % 2);
         case (round)
           0: count = 1 + rng.below(30);
           1: count = 1;
           default: count = c == 0 ? 1 + rng.below(3) : 25 + rng.below(6);
         endcase
         for (int i = 0; i < count; i++)
-          send_record(slice % 4, slice, collector, collector_template[slice*COLLECTORS+collector]);
+          send_record(slice % 4, slice, c, collector_template[slice*COLLECTORS+c]);
       end
     settle();
     for (int slice = 0; slice < SLICES; slice++)
       for (int c = 0; c < 2; c++)
-        send_flush(slice, c + 2 * (round % 2));
+        send_flush(slice, c);
     wait_all_idle();
     wait_core(2000);
     expected = board.messages + 2 * SLICES;
@@ -1050,6 +1054,23 @@ module flow_exporter_tb;
     wait_all_idle();
     for (int round = 0; round < 3; round++)
       release_queued(round);
+
+    // Twenty one-record messages for each slice while exp_ready is low, more than an export
+    // queue holds descriptors, so the drains behind the eighth wait for a free one, and then
+    // records wait and stream 0 stops. All go on stream 0, a message for each slice in turn,
+    // and every one must leave once exp_ready rises.
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 20; i++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        send_record(0, slice, i % COLLECTORS, collector_template[slice*COLLECTORS + i % COLLECTORS]);
+        send_flush(slice, i % COLLECTORS);
+      end
+    wait_core(3000);
+    if (pending[0].size() == 0)
+      board.fail("stream 0 took every word with exp_ready low: no export queue filled its descriptors");
+    ready_mode = READY_HIGH;
+    wait_all_idle();
+    settle();
 
     // random exp_ready under saturated traffic
     target_everything();
@@ -1099,9 +1120,9 @@ module flow_exporter_tb;
           void'(pending[s].pop_back());
       configure_all(0);
       for (int i = 0; i < 20; i++) begin
-        send_record(1, 7, i % 4, i % 8);
-        send_record(2, 7, 5, 0);
-        send_record(3, 7, 2, 31);
+        send_record(1, 7, i % COLLECTORS, i % 8);
+        send_record(2, 7, COLLECTORS + i % (8 - COLLECTORS), 0);
+        send_record(3, 7, 1, 31);
       end
       wait_all_idle();
       wait_core(100);
@@ -1138,13 +1159,15 @@ module flow_exporter_tb;
     int timeout;
     power_on();
     send_export_time(32'h0bad_cafe);
-    send_template(4, 0, rng.mask_of(12), 12, 8'h40);
-    send_template(4, 1, rng.mask_of(24), 24, 8'h41);
-    send_template(4, 2, rng.mask_of(6), 6, 8'h42);
+    for (int slice = 4; slice < 6; slice++) begin
+      send_template(slice, 0, rng.mask_of(12), 12, 8'(slice * 16));
+      send_template(slice, 1, rng.mask_of(24), 24, 8'(slice * 16 + 1));
+      send_template(slice, 2, rng.mask_of(6), 6, 8'(slice * 16 + 2));
+    end
     send_header(4, 0, 40);
     send_header(4, 1, 0);
-    send_header(4, 2, 25);
-    send_header(4, 3, 0);
+    send_header(5, 0, 25);
+    send_header(5, 1, 0);
     wait_all_idle();
     wait_core(50);
 
@@ -1189,10 +1212,10 @@ module flow_exporter_tb;
 
     // a flush landing on the timer's expiry
     for (int delta = -2; delta <= 2; delta++) begin
-      word = record_word(0, 4, 2, 0);
+      word = record_word(0, 5, 0, 0);
       send(0, word);
       wait_accepted(0, word.serial);
-      word = flush_word(4, 2);
+      word = flush_word(5, 0);
       word.not_before = core_cycle + 25 + delta;
       send(0, word);
       wait_core(80);
@@ -1200,16 +1223,16 @@ module flow_exporter_tb;
 
     // flush and timer while the other half drains
     for (int i = 0; i < 41; i++)
-      send_record(0, 4, 3, 1);
+      send_record(0, 5, 1, 1);
     for (int i = 0; i < 3; i++)
-      send_record(0, 4, 3, 0);
-    send_flush(4, 3);
+      send_record(0, 5, 1, 0);
+    send_flush(5, 1);
     for (int i = 0; i < 5; i++)
-      send_record(0, 4, 3, 0);
+      send_record(0, 5, 1, 0);
     settle();
-    send_flush(4, 3);
+    send_flush(5, 1);
     for (int i = 0; i < 42; i++)
-      send_record(0, 4, 2, 1);
+      send_record(0, 5, 0, 1);
     wait_core(300);
     finish_and_drain();
   endtask
@@ -1227,9 +1250,25 @@ module flow_exporter_tb;
     // records before any configuration
     for (int s = 0; s < 4; s++)
       for (int i = 0; i < 10; i++)
-        send_record(s, 1, i % 4, i % 8);
+        send_record(s, 1, i % 8, i % 8);
     wait_all_idle();
     wait_core(100);
+
+    // A header part 1 with no part 0 since reset is dropped, so the collector stays invalid
+    // and drops the records that follow, although their template is valid.
+    for (int slice = 0; slice < SLICES; slice++)
+      send_template(slice, 0, rng.mask_of(9), 9, 8'(slice * 16 + 1));
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int c = 0; c < COLLECTORS; c++) begin
+        make_header(slice, c, header);
+        header_words(slice * 8 + c, header, 0, part0, part1);
+        send(0, part1);
+        send_record(0, slice, c, 0);
+        send_record(1 + c, slice, c, 0);
+        send(0, flush_word(slice, c));
+      end
+    wait_all_idle();
+    wait_core(300);
     send_export_time(32'h0102_0304);
     configure_slice(1, 0);
     configure_slice(2, 0);
@@ -1238,65 +1277,70 @@ module flow_exporter_tb;
 
     // configuration on streams 2 and 3 is dropped
     for (int i = 0; i < 6; i++)
-      send_record(0, 1, 1, collector_template[5]);
+      send_record(0, 1, 1, collector_template[COLLECTORS+1]);
     settle();
-    send(2, template_word(1, collector_template[4], 32'h0000_00ff, 8, 8'h77));
+    send(2, template_word(1, collector_template[COLLECTORS], 32'h0000_00ff, 8, 8'h77));
     make_header(1, 0, header);
     header_words(8 + 0, header, 0, part0, part1);
     send(2, part0);
     send(2, part1);
     send(2, flush_word(1, 1));
     send(2, export_time_word(32'hdead_beef));
-    send(3, template_word(1, collector_template[5], 32'h0000_0fff, 3, 8'h78));
+    send(3, template_word(1, collector_template[COLLECTORS+1], 32'h0000_0fff, 3, 8'h78));
     settle();
     for (int i = 0; i < 8; i++) begin
-      send_record(0, 1, 0, collector_template[4]);
-      send_record(1, 1, 1, collector_template[5]);
+      send_record(0, 1, 0, collector_template[COLLECTORS]);
+      send_record(1, 1, 1, collector_template[COLLECTORS+1]);
     end
     settle();
     send_flush(1, 0);
     send_flush(1, 1);
 
-    // undefined kinds and opcodes, collectors 4 to 7, bad templates
+    // Undefined kinds and opcodes, collectors 2 to 7 and bad templates, all while collector
+    // 1.0 holds an open message. A collector number that aliases onto 1.0, or an undefined
+    // opcode taken as a header or flush, shows as a wrong header or an early close there.
     for (int i = 0; i < 4; i++)
-      send_record(0, 1, 2, 0);
+      send_record(0, 1, 0, 0);
     for (int s = 0; s < 4; s++) begin
-      word = record_word(s, 1, 2, 0);
+      word = record_word(s, 1, 0, 0);
       word.meta[12:11] = 2'd2;
       send(s, word);
-      word = record_word(s, 1, 2, 0);
+      word = record_word(s, 1, 0, 0);
       word.meta[12:11] = 2'd3;
       send(s, word);
-      word = record_word(s, 1, 4 + s, collector_template[4]);
+      word = record_word(s, 1, COLLECTORS + s, 0);
+      send(s, word);
+      word = record_word(s, 1, 7 - s % 2, 0);
       send(s, word);
     end
     word = template_word(1, 0, 32'h0000_000f, 4, 8'h79);
     word.meta[15:13] = 3'd5;
     send(0, word);
-    make_header(1, 2, header);
-    header_words(8 + 2, header, 0, part0, part1);
+    make_header(1, 0, header);
+    header_words(8 + 0, header, 0, part0, part1);
     part0.meta[15:13] = 3'd6;
     part1.meta[15:13] = 3'd6;
     send(0, part0);
     send(0, part1);
-    word = flush_word(1, 2);
+    word = flush_word(1, 0);
     word.meta[15:13] = 3'd7;
     send(0, word);
-    header_words(8 + 5, header, 0, part0, part1);
+    header_words(8 + COLLECTORS, header, 0, part0, part1);
     send(0, part0);
     send(0, part1);
-    send(0, flush_word(1, 6));
+    for (int c = COLLECTORS; c < 8; c++)
+      send(0, flush_word(1, c));
     send_template(1, 20, 32'h0000_ffff, 15, 8'h7a);
     send_template(1, 21, 32'h0, 0, 8'h7b);
     for (int i = 0; i < 4; i++) begin
-      send_record(0, 1, 2, 20);
-      send_record(0, 1, 2, 21);
-      send_record(0, 1, 2, 22);
-      send_record(0, 6, 3, 0);
-      send_record(0, 1, 2, 0);
+      send_record(0, 1, 0, 20);
+      send_record(0, 1, 0, 21);
+      send_record(0, 1, 0, 22);
+      send_record(0, 6, 1, 0);
+      send_record(0, 1, 0, 0);
     end
     settle();
-    send_flush(1, 2);
+    send_flush(1, 0);
     settle();
 
     // two-part header rewrites racing records from other streams
@@ -1305,15 +1349,15 @@ module flow_exporter_tb;
     generator_on[1] = 1;
     generator_on[2] = 1;
     for (int i = 0; i < 5; i++)
-      send_record(0, 2, 0, collector_template[8]);
+      send_record(0, 2, 0, collector_template[2*COLLECTORS]);
     make_header(2, 0, header);
     header_words(16, header, 0, part0, part1);
     send(0, part0);
     for (int i = 0; i < 5; i++)
-      send_record(0, 2, 0, collector_template[8]);
+      send_record(0, 2, 0, collector_template[2*COLLECTORS]);
     send(0, part1);
     for (int i = 0; i < 5; i++)
-      send_record(0, 2, 0, collector_template[8]);
+      send_record(0, 2, 0, collector_template[2*COLLECTORS]);
 
     // part 1 after another collector's part 0 is dropped, and that part 0 commits
     make_header(2, 0, header);
@@ -1324,18 +1368,18 @@ module flow_exporter_tb;
     send(0, other0);
     send(0, part1);
     for (int i = 0; i < 5; i++)
-      send_record(0, 2, 0, collector_template[8]);
+      send_record(0, 2, 0, collector_template[2*COLLECTORS]);
     send(0, other1);
 
-    // a part 0 for collector 5 between the two parts changes nothing
+    // a part 0 for collector 3 between the two parts changes nothing
     make_header(2, 0, header);
     header_words(16, header, 0, part0, part1);
-    header_words(21, header, 0, other0, other1);
+    header_words(19, header, 0, other0, other1);
     send(0, part0);
     send(0, other0);
     send(0, part1);
     for (int i = 0; i < 5; i++)
-      send_record(0, 2, 0, collector_template[8]);
+      send_record(0, 2, 0, collector_template[2*COLLECTORS]);
     wait_stream_idle(0);
     wait_core(200);
     generator_on[1] = 0;
@@ -1365,6 +1409,31 @@ module flow_exporter_tb;
       send_record(0, 3, 0, 0);
     wait_stream_idle(0);
     generator_on[1] = 0;
+    settle();
+
+    // Template valid bits in every slice. One-byte templates select each mask bit in turn
+    // and share one ID, so switching between them opens no set. Records go to every
+    // template after they are written, after two invalid rewrites and after a valid rewrite
+    // of another template, which must leave the invalid ones invalid.
+    for (int slice = 0; slice < SLICES; slice++)
+      if (!collector_configured[slice*COLLECTORS])
+        send_header(slice, 0, 0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send_flush(slice, 0);
+      for (int t = 0; t < TEMPLATES; t++)
+        send_template(slice, t, 32'd1 << t, 1, 8'(8'hc0 + slice));
+      for (int t = 0; t < TEMPLATES; t++)
+        send_record(0, slice, 0, t);
+      send_template(slice, 31, 32'd0, 0, 8'(8'hc0 + slice));
+      send_template(slice, 30, 32'd1 << 30, 2, 8'(8'hc0 + slice));
+      for (int t = 0; t < TEMPLATES; t++)
+        send_record(0, slice, 0, t);
+      send_template(slice, 0, 32'd1, 1, 8'(8'hc0 + slice));
+      send_record(0, slice, 0, 30);
+      send_record(0, slice, 0, 31);
+      send_record(0, slice, 0, 0);
+      send_flush(slice, 0);
+    end
     settle();
     finish_and_drain();
   endtask
@@ -1408,8 +1477,8 @@ module flow_exporter_tb;
     accept_log_on = 0;
 
     // The first 60 records fill two halves of collector 0, so none of them waits for a half
-    // to drain and the buffers in front of the slice take in each at once. The three other
-    // collectors drain meanwhile, so every gap between them must be one or two cycles.
+    // to drain and the buffers in front of the slice take in each at once. Collector 1 and
+    // then collector 0's first half drain meanwhile, so every gap must be one or two cycles.
     widest = 0;
     slow = 0;
     for (int i = 4; i < 3 + 60 && i < accept_log.size(); i++) begin
@@ -1425,6 +1494,43 @@ module flow_exporter_tb;
     if (widest > 2)
       board.fail($sformatf("a gap of %0d cycles between appends while draining, over one per two cycles", widest));
     settle();
+
+    // In every slice, a record closes a full message, and the next three open sets two to
+    // four while the closed half drains. They cannot close the message, so they must not
+    // wait for the drain, nor must the sixteen records behind them: a record with its set
+    // header takes four cycles while the drain reads.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send_template(slice, 0, 32'hffff_ffff, 32, 8'(slice * 16 + 1));
+      send_template(slice, 1, 32'hffff_ffff, 32, 8'(slice * 16 + 2));
+      if (!collector_configured[slice*COLLECTORS])
+        send_header(slice, 0, 0);
+      send_flush(slice, 0);
+    end
+    settle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int i = 0; i < 30; i++)
+        send_record(0, slice, 0, 0);
+      settle();
+      accept_log.delete();
+      accept_log_on = 1;
+      send_record(0, slice, 0, 0);
+      send_record(0, slice, 0, 1);
+      send_record(0, slice, 0, 0);
+      for (int i = 0; i < 17; i++)
+        send_record(0, slice, 0, 1);
+      wait_stream_idle(0);
+      accept_log_on = 0;
+      widest = 0;
+      for (int i = 1; i < accept_log.size(); i++)
+        if (accept_log[i] - accept_log[i-1] > widest)
+          widest = accept_log[i] - accept_log[i-1];
+      $display("append rate: slice %0d, 20 records opening sets while a half drains, widest gap %0d cycles", slice, widest);
+      if (widest > NEW_SET_GAP_LIMIT)
+        board.fail($sformatf("slice %0d: a gap of %0d cycles between records opening sets while the other half drains",
+                             slice, widest));
+      send_flush(slice, 0);
+      settle();
+    end
     finish_and_drain();
   endtask
 
@@ -1474,7 +1580,7 @@ module flow_exporter_tb;
 
     // all four streams into one collector, each with its own template
     for (int s = 0; s < 4; s++) begin
-      target(s, 5, 2);
+      target(s, 5, 1);
       target_templates[s].push_back(2 * s + 1);
     end
     generators(1);
