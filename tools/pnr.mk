@@ -1,5 +1,5 @@
-# Place and route with laypnr through placement and scan stitching, and the
-# slice's abstract and timing views for the top. Stage scripts are in flow/.
+# Place and route with laypnr, from the floorplan to the final database, and
+# the slice's abstract and timing views for the top. Stage scripts are in flow/.
 
 PNR ?= laypnr
 PNR_THREADS ?= 4
@@ -13,6 +13,11 @@ TOP_PNR := $(PNR_BUILD)/flow_exporter/pnr
 SLICE_VIEWS := $(PNR_BUILD)/export_slice/views
 SLICE_LEF := $(SLICE_VIEWS)/export_slice.lef
 SLICE_LIB := $(SLICE_VIEWS)/export_slice_slow.lib
+SLICE_FINAL := $(PNR_BUILD)/export_slice/final
+TOP_FINAL := $(PNR_BUILD)/flow_exporter/final
+
+# From the clock tree on, every stage times the slow and the fast corner.
+PNR_CORNERS := CORNERS="slow fast"
 
 # Each stage depends on a content stamp of the scripts it reads (see the
 # Makefile), so only the stages whose scripts changed are redone.
@@ -25,12 +30,20 @@ STAMP_slice_2 := $(call stamp,slice-2,$(SLICE_OPEN) flow/common/scan_swap.tcl fl
 STAMP_slice_3 := $(call stamp,slice-3,$(SLICE_OPEN) flow/export_slice/pdn.tcl)
 STAMP_slice_4 := $(call stamp,slice-4,$(SLICE_OPEN) flow/common/place.tcl)
 STAMP_slice_5 := $(call stamp,slice-5,$(SLICE_OPEN) flow/common/scan_stitch.tcl)
+STAMP_slice_6 := $(call stamp,slice-6,$(SLICE_OPEN) flow/common/cts.tcl flow/common/clock.tcl)
+STAMP_slice_7 := $(call stamp,slice-7,$(SLICE_OPEN) flow/common/grt.tcl flow/common/clock.tcl)
+STAMP_slice_8 := $(call stamp,slice-8,$(SLICE_OPEN) flow/common/drt.tcl flow/common/clock.tcl)
+STAMP_slice_9 := $(call stamp,slice-9,$(SLICE_OPEN) flow/common/final.tcl flow/common/clock.tcl)
 STAMP_slice_views := $(call stamp,slice-views,$(SLICE_OPEN) flow/export_slice/views.tcl)
 STAMP_top_1 := $(call stamp,top-1,$(TOP_OPEN) flow/flow_exporter/floorplan.tcl flow/common/pins.tcl)
 STAMP_top_2 := $(call stamp,top-2,$(TOP_OPEN) flow/common/scan_swap.tcl flow/common/scan.tcl)
 STAMP_top_3 := $(call stamp,top-3,$(TOP_OPEN) flow/flow_exporter/pdn.tcl)
 STAMP_top_4 := $(call stamp,top-4,$(TOP_OPEN) flow/common/place.tcl)
 STAMP_top_5 := $(call stamp,top-5,$(TOP_OPEN) flow/common/scan_stitch.tcl)
+STAMP_top_6 := $(call stamp,top-6,$(TOP_OPEN) flow/common/cts.tcl flow/common/clock.tcl)
+STAMP_top_7 := $(call stamp,top-7,$(TOP_OPEN) flow/common/grt.tcl flow/common/clock.tcl)
+STAMP_top_8 := $(call stamp,top-8,$(TOP_OPEN) flow/common/drt.tcl flow/common/clock.tcl)
+STAMP_top_9 := $(call stamp,top-9,$(TOP_OPEN) flow/common/final.tcl flow/common/clock.tcl)
 STAMP_slice_check := $(call stamp,slice-check,$(SLICE_OPEN) flow/common/check_place.tcl)
 STAMP_top_check := $(call stamp,top-check,$(TOP_OPEN) flow/common/check_place.tcl)
 
@@ -52,14 +65,32 @@ $(SLICE_PNR)/4_place.odb: $(SLICE_PNR)/3_pdn.odb $(STAMP_slice_4)
 $(SLICE_PNR)/5_stitch.odb $(SLICE_PNR)/5_stitch.v $(SLICE_PNR)/chains.txt &: $(SLICE_PNR)/4_place.odb $(STAMP_slice_5)
 	$(call pnr_stage,export_slice,$(SLICE_PNR)/5_stitch,IN_DB=$< CHAINS=$(SLICE_PNR)/chains.txt,flow/common/scan_stitch.tcl)
 
-# Slice views, one corner a session, from the constraints without port drivers
-$(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_PNR)/5_stitch.odb $(STAMP_slice_views)
-	$(call pnr_stage,export_slice,$(basename $(SLICE_LIB)),IN_DB=$< CORNER=slow NO_PORT_DRIVERS=1 ABSTRACT=$(SLICE_LEF),flow/export_slice/views.tcl)
-$(SLICE_VIEWS)/export_slice_%.lib: $(SLICE_PNR)/5_stitch.odb $(STAMP_slice_views)
-	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< CORNER=$* NO_PORT_DRIVERS=1,flow/export_slice/views.tcl)
+$(SLICE_PNR)/6_cts.odb: $(SLICE_PNR)/5_stitch.odb $(STAMP_slice_6)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< $(PNR_CORNERS),flow/common/cts.tcl)
+$(SLICE_PNR)/7_grt.odb: $(SLICE_PNR)/6_cts.odb $(STAMP_slice_7)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< $(PNR_CORNERS),flow/common/grt.tcl)
+$(SLICE_PNR)/8_drt.odb: $(SLICE_PNR)/7_grt.odb $(STAMP_slice_8)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< $(PNR_CORNERS),flow/common/drt.tcl)
+$(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.def $(SLICE_PNR)/9_final.v $(SLICE_PNR)/9_final.spef &: \
+		$(SLICE_PNR)/8_drt.odb $(STAMP_slice_9)
+	$(call pnr_stage,export_slice,$(SLICE_PNR)/9_final,IN_DB=$< $(PNR_CORNERS),flow/common/final.tcl)
+
+# Final database, DEF, netlist and parasitics under the names that the
+# sign-off configuration reads
+$(SLICE_FINAL)/export_slice.%: $(SLICE_PNR)/9_final.%
+	@mkdir -p $(dir $@) && cp $< $@
+
+# Slice views from the routed slice, one corner a session, from the
+# constraints without port drivers
+SLICE_ROUTED := IN_DB=$(SLICE_PNR)/9_final.odb SPEF=$(SLICE_PNR)/9_final.spef NO_PORT_DRIVERS=1
+$(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef $(STAMP_slice_views)
+	$(call pnr_stage,export_slice,$(basename $(SLICE_LIB)),$(SLICE_ROUTED) CORNER=slow ABSTRACT=$(SLICE_LEF),flow/export_slice/views.tcl)
+$(SLICE_VIEWS)/export_slice_%.lib: $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef $(STAMP_slice_views)
+	$(call pnr_stage,export_slice,$(basename $@),$(SLICE_ROUTED) CORNER=$*,flow/export_slice/views.tcl)
 
 # Top
-TOP_VIEWS := SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+TOP_VIEWS := SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS)
+SLICE_CORNER_LIBS := $(SLICE_VIEWS)/export_slice_slow.lib $(SLICE_VIEWS)/export_slice_fast.lib
 $(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) $(STAMP_top_1)
 	$(call pnr_stage,flow_exporter,$(basename $@),NETLIST=$< $(TOP_VIEWS),flow/flow_exporter/floorplan.tcl)
 $(TOP_PNR)/2_scan.odb: $(TOP_PNR)/1_floorplan.odb $(STAMP_top_2)
@@ -70,6 +101,17 @@ $(TOP_PNR)/4_place.odb: $(TOP_PNR)/3_pdn.odb $(STAMP_top_4)
 	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(TOP_VIEWS),flow/common/place.tcl)
 $(TOP_PNR)/5_stitch.odb $(TOP_PNR)/5_stitch.v $(TOP_PNR)/chains.txt &: $(TOP_PNR)/4_place.odb $(STAMP_top_5)
 	$(call pnr_stage,flow_exporter,$(TOP_PNR)/5_stitch,IN_DB=$< CHAINS=$(TOP_PNR)/chains.txt $(TOP_VIEWS),flow/common/scan_stitch.tcl)
+$(TOP_PNR)/6_cts.odb: $(TOP_PNR)/5_stitch.odb $(SLICE_CORNER_LIBS) $(STAMP_top_6)
+	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/cts.tcl)
+$(TOP_PNR)/7_grt.odb: $(TOP_PNR)/6_cts.odb $(STAMP_top_7)
+	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/grt.tcl)
+$(TOP_PNR)/8_drt.odb: $(TOP_PNR)/7_grt.odb $(STAMP_top_8)
+	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/drt.tcl)
+$(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.def $(TOP_PNR)/9_final.v $(TOP_PNR)/9_final.spef &: \
+		$(TOP_PNR)/8_drt.odb $(STAMP_top_9)
+	$(call pnr_stage,flow_exporter,$(TOP_PNR)/9_final,IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/final.tcl)
+$(TOP_FINAL)/flow_exporter.%: $(TOP_PNR)/9_final.%
+	@mkdir -p $(dir $@) && cp $< $@
 
 # Placed-design gate on the stitched layout, which reads the stitch log for
 # constraints that matched nothing
@@ -78,9 +120,14 @@ $(SLICE_PNR)/check_place.log: $(SLICE_PNR)/5_stitch.odb $(STAMP_slice_check)
 $(TOP_PNR)/check_place.log: $(TOP_PNR)/5_stitch.odb $(STAMP_top_check)
 	$(call pnr_stage,flow_exporter,$(TOP_PNR)/check_place,IN_DB=$< PLACE_LOG=$(TOP_PNR)/5_stitch.log $(TOP_VIEWS),flow/common/check_place.tcl)
 
+FINAL_SUFFIXES := odb def v spef
+
 .PHONY: pnr-export_slice views-export_slice pnr-flow_exporter check-place-export_slice check-place-flow_exporter
+.PHONY: route-export_slice route-flow_exporter
 pnr-export_slice: $(SLICE_PNR)/5_stitch.odb
+route-export_slice: $(foreach suffix,$(FINAL_SUFFIXES),$(SLICE_FINAL)/export_slice.$(suffix))
 views-export_slice: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/export_slice_typical.lib $(SLICE_VIEWS)/export_slice_fast.lib
 pnr-flow_exporter: $(TOP_PNR)/5_stitch.odb
+route-flow_exporter: $(foreach suffix,$(FINAL_SUFFIXES),$(TOP_FINAL)/flow_exporter.$(suffix))
 check-place-export_slice: $(SLICE_PNR)/check_place.log
 check-place-flow_exporter: $(TOP_PNR)/check_place.log

@@ -64,7 +64,7 @@ define equiv_run
 endef
 
 define equiv_rules
-build/$(1)/equiv/$$(EQUIV_RUN_$(1))/pass.txt: $$(EQUIV_NETLIST_$(1)) $$(RTL_FILES) tools/eqcheck.mk tools/eqcheck_job.tcl
+build/$(1)/equiv/$$(EQUIV_RUN_$(1))/pass.txt: $$(EQUIV_NETLIST_$(1)) $$(RTL_FILES) tools/equiv.mk tools/eqcheck_job.tcl
 	$$(call equiv_run,$(1),$$(EQUIV_NETLIST_$(1)),$$(@D),$$(EQUIV_HINTS_$(1)),$$(EQUIV_SCAN_$(1)))
 	cp $$(@D)/verdict.txt $$@
 
