@@ -22,10 +22,10 @@ STAMP_synth_flow_exporter := $(call stamp,synth-flow_exporter,$(RTL_FILES) tools
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 .PHONY: all
-all: pnr-export_slice views-export_slice pnr-flow_exporter
+all: route-export_slice views-export_slice gds-export_slice route-flow_exporter gds-flow_exporter
 
 # Approved cell list
 build/celllist/approved.txt build/celllist/dont_use.txt &: $(STAMP_celllist)
@@ -95,6 +95,30 @@ build/%/pnr/placed.png: build/%/pnr/5_stitch.def
 	DEF=$< PNG=$@ $(if $(filter flow_exporter,$*),EXTRA_LEF=$(SLICE_LEF)) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/layout_image.tcl > $@.log 2>&1
 
+# Final GDS
+# The routed DEF is streamed by KLayout with the cells' own layouts. The
+# memories have no layout and stay black boxes, and the top takes the
+# routed slice's GDS.
+PYTHON_EXE ?= python3
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MEMORY_LEFS := $(foreach name,fakeram_256x128 fakeram_32x46 fakeregfile_64x64,$(ASAP7_DIR)/lef/$(name).lef)
+gds_merge = $(PYTHON_EXE) flow/common/gds_merge.py --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	$(foreach file,$(GDS_LEFS) $(1),--lef $(file)) $(foreach file,$(GDS_CELLS),--cells $(file)) \
+	--black_box 'fake(ram|regfile)_.*' --def $(2) --top $(3) --out $(4) > $(4).log 2>&1 || { cat $(4).log; exit 1; }
+
+build/export_slice/final/export_slice.gds: build/export_slice/final/export_slice.def flow/common/gds_merge.py
+	$(call gds_merge,$(MEMORY_LEFS),$<,export_slice,$@)
+
+build/flow_exporter/final/flow_exporter.gds: build/flow_exporter/final/flow_exporter.def \
+		build/export_slice/final/export_slice.gds $(SLICE_LEF) flow/common/gds_merge.py
+	$(call gds_merge,$(SLICE_LEF),$< --block build/export_slice/final/export_slice.gds,flow_exporter,$@)
+
+.PHONY: gds-export_slice gds-flow_exporter
+gds-export_slice: build/export_slice/final/export_slice.gds
+gds-flow_exporter: build/flow_exporter/final/flow_exporter.gds
+
 # Early sign-off: constraints and taps of each placed level
 SIGNOFF_JOBS ?= 8
 
@@ -123,4 +147,4 @@ equiv-placed: $(SLICE_PLACED) $(TOP_PLACED)
 test: celllist celllist-bad function \
 	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice scan-shift-export_slice scan-shift-bad \
 	cells-flow_exporter cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad scan-shift-flow_exporter \
-	reset-x reset-x-bad equiv-placed equiv-bad early-export_slice early-flow_exporter
+	reset-x reset-x-bad latency latency-bad equiv-placed equiv-bad early-export_slice early-flow_exporter

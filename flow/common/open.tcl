@@ -17,20 +17,36 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-# Cell libraries come first, since the first one read sets the units.
-foreach lib [cell_libs $corner] {
-    read_liberty $lib
-}
 if {$level eq "export_slice"} {
     foreach lef $memory_lefs {
         read_lef $lef
     }
-    foreach lib $memory_libs {
-        read_liberty $lib
-    }
 } else {
     read_lef $::env(SLICE_LEF)
-    read_liberty $::env(SLICE_LIB)
+}
+
+# Corners
+# Stages from the clock tree on time the slow and the fast corner together.
+# Cell libraries come first, since the first one read sets the units.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner_option {}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner_name $corners {
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner $corner_name]
+    }
+    foreach lib [cell_libs $corner_name] {
+        read_liberty {*}$corner_option $lib
+    }
+    if {$level eq "export_slice"} {
+        foreach lib $memory_libs {
+            read_liberty {*}$corner_option $lib
+        }
+    } else {
+        read_liberty {*}$corner_option $::env(SLICE_VIEWS)/export_slice_$corner_name.lib
+    }
 }
 
 # Design

@@ -39,3 +39,38 @@ set slice(scan_en_fanout) 64
 set slice(scan_out_buffer) BUFx2_ASAP7_75t_R
 # Instance names of the synchronizers' first stages
 set slice(synchronizer_first) {*sync*.first$*}
+
+# Clock tree
+# Trunks run on M5 and M6, and estimates take M5's resistance for clock
+# wires, where the platform's default is nearly three times as high.
+set slice(clock_trunk_layers) M5-M6
+set slice(clock_wire_layer) M5
+set slice(clock_buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set slice(clock_root_buffer) BUFx12f_ASAP7_75t_L
+set slice(clock_cluster_size) 24
+set slice(clock_cluster_diameter) 20
+set slice(clock_skew) 30
+set slice(memories_on_register_tree) $memory_masters
+set slice(clock_memory_buffer) BUFx4_ASAP7_75t_L
+# Memories hang on the tree two buffers below its root, well ahead of their
+# registers: their inputs need 50 ps of hold, and their reads take 218 ps,
+# so an early clock costs them nothing.
+set slice(clock_memory_depth) 2
+
+# Timing repair, ps
+set slice(setup_margin) 5
+set slice(hold_margin) 10
+
+# Global route
+# Capacity kept back per layer for the detailed router's vias and pin access
+set slice(route_adjustments) {M2 0.4 M3 0.25 M4-M6 0.1}
+
+# Final
+# Each threshold flavour has its own implant layers, so every flavour needs
+# its own fill.
+set slice(fill_cells) {}
+foreach tag $vt_tags {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend slice(fill_cells) ${name}_ASAP7_75t_$tag
+    }
+}

@@ -68,23 +68,14 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # Column channels
-# Rows there would be too short for taps and the channels carry only wires,
-# so their rows are removed. The channel between the rows keeps its rows for
-# the repeaters of the south row.
-set array_top [expr {round(($m + $array_height) * $dbu)}]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] > $array_top} continue
-    for {set column 0} {$column < 3} {incr column} {
-        set x [expr {round(($m + $side + ($column + 1) * $slice_width + $column * $channel_x) * $dbu)}]
-        if {[$box xMin] >= $x && [$box xMax] <= $x + round($channel_x * $dbu)} {
-            odb::dbRow_destroy $row
-            break
-        }
-    }
-}
+# Rows there would be too short for taps, and the channels carry only wires:
+# repeaters placed there would draw every net to the south row through a
+# channel, instead of over the north row on M7. tapcell drops the row
+# pieces that are left narrower than the limit once the rows are cut around
+# the slices. The channel between the rows is as long as the die and keeps
+# its rows for the repeaters of the south row.
 tapcell -distance $top(tap_distance) -tapcell_master $tap_master \
-    -halo_width_x $top(slice_halo) -halo_width_y $top(slice_halo)
+    -halo_width_x $top(slice_halo) -halo_width_y $top(slice_halo) -row_min_width $top(row_min_width)
 
 # North pins
 # The flow cache's and the injection port's order, west to east, bit 0 first.

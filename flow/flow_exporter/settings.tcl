@@ -6,6 +6,8 @@ set top(core_margin) 2.16
 set top(slice_channel) 12.0
 set top(band_height) 54.0
 set top(slice_halo) 2.0
+# Shortest piece of row kept beside the slices, in um
+set top(row_min_width) 14.0
 set top(pin_layer) M5
 
 # Routing
@@ -32,3 +34,31 @@ set top(scan_band) 2.16
 set top(scan_en_fanout) 64
 set top(scan_out_buffer) BUFx2_ASAP7_75t_R
 set top(synchronizer_first) {*sync*.first$*}
+
+# Clock tree
+# Trunks may cross the slices on M7. The slices' clock pins are sinks whose
+# own insertion delay, from their timing views, the tree makes up for.
+set top(clock_trunk_layers) M5-M7
+set top(clock_wire_layer) M5
+set top(clock_buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set top(clock_root_buffer) BUFx12f_ASAP7_75t_L
+set top(clock_cluster_size) 24
+set top(clock_cluster_diameter) 20
+set top(clock_skew) 30
+set top(memories_on_register_tree) {}
+
+# Timing repair, ps
+set top(setup_margin) 5
+set top(hold_margin) 15
+
+# Global route
+# Capacity kept back per layer for the detailed router's vias and pin access
+set top(route_adjustments) {M2 0.5 M3 0.3 M4-M7 0.2}
+
+# Final
+set top(fill_cells) {}
+foreach tag $vt_tags {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend top(fill_cells) ${name}_ASAP7_75t_$tag
+    }
+}

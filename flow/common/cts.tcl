@@ -1,0 +1,73 @@
+# Clock trees for both clocks, then setup and hold repair at the slow and
+# fast corners
+
+source flow/common/open.tcl
+source flow/common/clock.tcl
+
+set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_layer) \
+    -clock $setting(clock_trunk_layers)
+set_wire_rc -clock -layer $setting(clock_wire_layer)
+
+# Memory clock pins
+# The tree builder would give the memories a tree of their own, balanced
+# apart from the registers' and well ahead of them, which costs hold buffers
+# at every memory input. Their clock pins come off the clock nets here and go
+# onto the register tree once it stands.
+set clock_nets [clock_port_nets]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $setting(memories_on_register_tree)} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+            lappend memory_clocks [list $iterm [dict get $clock_nets [$net getName]]]
+            $iterm disconnect
+        }
+    }
+}
+
+# Trees
+set tree_options [list -buf_list $setting(clock_buffers) -root_buf $setting(clock_root_buffer) \
+    -sink_clustering_size $setting(clock_cluster_size) -sink_clustering_max_diameter $setting(clock_cluster_diameter)]
+pnr_hook cts
+clock_tree_synthesis {*}$tree_options
+
+foreach entry $memory_clocks {
+    lassign $entry iterm clock
+    hang_on_tree $iterm $clock $setting(clock_memory_buffer) $setting(clock_memory_depth)
+}
+detailed_placement
+estimate_parasitics -placement
+report_cts
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# Port budgets after the tree
+# The constraints are read again so that each port's delay counts from the
+# mean arrival at the registers of this tree.
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+leave_scan_enable_free
+
+# Port buffers
+# Every switching port gets a buffer of its own, which the repairs keep.
+buffer_ports -inputs -outputs
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setting(setup_margin)
+repair_timing -hold -hold_margin $setting(hold_margin)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_timing_summary
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def

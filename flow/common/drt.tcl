@@ -1,0 +1,17 @@
+# Detailed route
+
+source flow/common/open.tcl
+source flow/common/clock.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+leave_scan_enable_free
+
+set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_layer) \
+    -clock $setting(clock_trunk_layers)
+pnr_hook drt
+detailed_route -bottom_routing_layer $setting(min_routing_layer) -top_routing_layer $setting(max_routing_layer) \
+    -output_drc $::env(OUT).drc.rpt -verbose 1
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
