@@ -357,7 +357,8 @@ if {"layers" in $items} {
 # Scan flops
 # ASAP7 names its plain flops DFF* and its scan flops SDF*. Every scan flop's
 # SE reaches scan_en through buffers, or inverters in pairs. Chains are not
-# traced here.
+# traced here. The walk stops at 256 levels, far deeper than any tree, so that
+# a loop in the netlist cannot hang the check.
 if {"scan" in $items} {
     set enable [[$block findBTerm scan_en] getNet]
     set plain {}
@@ -371,7 +372,7 @@ if {"scan" in $items} {
             incr scan
             set net [[$inst findITerm SE] getNet]
             set inversions 0
-            for {set depth 0} {$net ne "NULL" && $net ne $enable && $depth < 32} {incr depth} {
+            for {set depth 0} {$net ne "NULL" && $net ne $enable && $depth < 256} {incr depth} {
                 set driver ""
                 foreach iterm [$net getITerms] {
                     if {[$iterm isOutputSignal]} {

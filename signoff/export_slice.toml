@@ -49,3 +49,17 @@ input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 25
+
+# Scan is added after synthesis: the flops are swapped after the floorplan
+# and stitched after placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# The top steers each word by its slice field, so the slice never reads it.
+[[allow]]
+what = "unread_input"
+names = ["rec_meta[3]", "rec_meta[4]", "rec_meta[5]"]
+reason = "the slice field of the metadata (bits 5:3) selects the slice at the top; a slice only sees its own words"

@@ -9,10 +9,9 @@ set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_laye
 set_wire_rc -clock -layer $setting(clock_wire_layer)
 
 # Memory clock pins
-# The tree builder would give the memories a tree of their own, balanced
-# apart from the registers' and well ahead of them, which costs hold buffers
-# at every memory input. Their clock pins come off the clock nets here and go
-# onto the register tree once it stands.
+# They come off the clock nets here, so that the tree builder balances the
+# registers alone, and go onto the register tree at a set depth once it
+# stands.
 set clock_nets [clock_port_nets]
 set memory_clocks {}
 foreach inst [$block getInsts] {

@@ -52,9 +52,11 @@ set slice(clock_cluster_diameter) 20
 set slice(clock_skew) 30
 set slice(memories_on_register_tree) $memory_masters
 set slice(clock_memory_buffer) BUFx4_ASAP7_75t_L
-# Memories hang on the tree two buffers below its root, well ahead of their
-# registers: their inputs need 50 ps of hold, and their reads take 218 ps,
-# so an early clock costs them nothing.
+# Memories hang on the tree two buffers below its root, about 100 ps ahead
+# of their registers. Their inputs need 50 ps of hold and come straight from
+# registers with most of a cycle to spare, and their reads take 218 ps, so
+# the early clock saves hold buffers and gives the reads time. At the depth
+# of the leaves they took some 1,500 hold buffers.
 set slice(clock_memory_depth) 2
 
 # Timing repair, ps
@@ -62,7 +64,10 @@ set slice(setup_margin) 5
 set slice(hold_margin) 10
 
 # Global route
-# Capacity kept back per layer for the detailed router's vias and pin access
+# Capacity kept back per layer for the detailed router's vias and pin
+# access. M2 also carries the rails' neighbours and most pin access, so it
+# keeps back the most. Higher shares only moved the count of crowded gcell
+# edges, never the tightest spot, and detailed routing closed in either case.
 set slice(route_adjustments) {M2 0.4 M3 0.25 M4-M6 0.1}
 
 # Final

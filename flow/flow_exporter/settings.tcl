@@ -48,12 +48,17 @@ set top(clock_skew) 30
 set top(memories_on_register_tree) {}
 
 # Timing repair, ps
+# Hold at the record inputs fell by about 7 ps from global route to the
+# extracted layout, so the top aims further than the slice.
 set top(setup_margin) 5
 set top(hold_margin) 15
 
 # Global route
-# Capacity kept back per layer for the detailed router's vias and pin access
-set top(route_adjustments) {M2 0.5 M3 0.3 M4-M7 0.2}
+# Capacity kept back per layer for the detailed router's vias and pin
+# access. M2 also carries the rails' neighbours and most pin access, so it
+# keeps back the most. Higher shares only moved the count of crowded gcell
+# edges, never the tightest spot, and detailed routing closed in either case.
+set top(route_adjustments) {M2 0.4 M3 0.25 M4-M7 0.1}
 
 # Final
 set top(fill_cells) {}
