@@ -17,3 +17,5 @@ Records
 * ``R01_sizing.rst``: first synthesis and the choice of ``COLLECTORS``
 * ``R02_first_placement.rst``: first placements, and what scan stitching costs
 * ``R04_two_collectors.rst``: both levels placed at two collectors a slice
+* ``R05_backend.rst``: first clock trees and routes, and the two faults they showed
+* ``R06_final_build.rst``: both levels to GDS from the committed flow

@@ -9,3 +9,7 @@ R03,ac233cb*,export_slice,scan stitch,-22.9,-46.9,,,,19374 (die),COLLECTORS=4; S
 R03,ac233cb*,flow_exporter,scan stitch,-19.5,,,,,203639 (die),COLLECTORS=4
 R04,d891f26,export_slice,scan stitch,-7.4,-7.4,+21.5,,,16354 (die),COLLECTORS=2; 46.7% starting utilization
 R04,d891f26,flow_exporter,scan stitch,+85.2,0.0,-7.8,,,175862 (die),COLLECTORS=2; 1.300:1; hold before the clock tree
+R05,b220baf*,export_slice,final,+44,0,+9.0,0,0,16354 (die),first route; sign-off slack +48.7 / +8.2; drc and lvs pass
+R05,b220baf*,flow_exporter,final,+129,0,+3.7,0,0,175862 (die),first top route failed (R05 record) before the channel rows were cut; sign-off slack +131.1 / +1.9
+R06,3940b1c,export_slice,final (GDS),+89.6,0,+9.5,0,0,16354 (die),sign-off slack +98.0 / +9.4; 82838 cells with fill; SLVT 5.3%
+R06,3940b1c,flow_exporter,final (GDS),+111.6,0,+5.2,0,0,175862 (die),sign-off slack +126.9 / +3.3; 16835 hold buffers; SLVT 0.8%
