@@ -369,7 +369,13 @@ halo. Signal pins are on the north edge on M5, record side west and queue
 side east, and the scan pins on the south edge.
 
 Top. The eight slices stand in two rows of four under a 57.8 um north band,
-all with their pins facing north. The die is 478.224 x 367.740 um (1.300:1),
+all with their pins facing north. The band carries the four streams east to
+west past every column, 4 x 273 = 1,092 wires, and the export chain, about
+270 more, on the horizontal layers M2, M4 and M6 (pitches of 36, 48 and
+64 nm, 64 tracks a micron together). With 40% of the tracks left after the
+band's own cells, rails and pin access, 1,362 wires need about 53 um, so the
+band is planned at 54 um and takes the rest of the height that the 1.3:1
+outline leaves. The die is 478.224 x 367.740 um (1.300:1),
 with 11.664 um channels between columns and 7.560 um between the rows. The
 record streams enter the band in the flow cache's order from the west and
 the export bus leaves it in the east. Slices 0 to 3 form the north row and 4
