@@ -63,3 +63,14 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["rec_meta[3]", "rec_meta[4]", "rec_meta[5]"]
 reason = "the slice field of the metadata (bits 5:3) selects the slice at the top; a slice only sees its own words"
+
+# Crossings, all inside the export queue
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue.acknowledge", "u_queue.descriptor_gray", "u_queue.read_gray", "u_queue.request", "u_queue.retire_gray"]
+reason = "Gray-coded pointers, which move one bit at a time, and the clear handshake's request and acknowledge levels, each through a two-flop bit_synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_queue.g_descriptor[*].words", "u_queue.g_descriptor[*].empty"]
+reason = "descriptor FIFO entries, written a core cycle before the Gray descriptor pointer that makes them visible, and read only behind that pointer's synchronized copy"
