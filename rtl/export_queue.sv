@@ -379,22 +379,32 @@ module export_queue (
     end
 
 `ifndef SYNTHESIS
-    // Pointers are undefined from power-on until the first clear.
+    // Pointers are undefined from power-on until the first clear, and the
+    // clear's own flops until each side has seen its reset, since a netlist
+    // may start from any state.
+    reg core_armed;
+    reg inject_armed;
     reg core_defined;
     reg inject_defined;
 
     initial begin
+        core_armed = 1'b0;
+        inject_armed = 1'b0;
         core_defined = 1'b0;
         inject_defined = 1'b0;
     end
 
     always @(posedge clk_core) begin
-        if (request_core)
+        if (rst_core === 1'b1)
+            core_armed <= 1'b1;
+        if (request_core === 1'b1 && core_armed && inject_armed)
             core_defined <= 1'b1;
     end
 
     always @(posedge clk_inj) begin
-        if (clear_inject)
+        if (rst_inj === 1'b1)
+            inject_armed <= 1'b1;
+        if (clear_inject === 1'b1 && inject_armed)
             inject_defined <= 1'b1;
     end
 

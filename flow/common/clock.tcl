@@ -1,4 +1,4 @@
-# Clock tree helpers shared by the stages from the tree on
+# Clock tree procedures shared by the stages from the tree on
 
 # {net clock} of the net on each clock's source port
 proc clock_port_nets {} {
