@@ -19,4 +19,5 @@ Records
 * ``R04_two_collectors.rst``: both levels placed at two collectors a slice
 * ``R05_backend.rst``: first clock trees and routes, and the two faults they showed
 * ``R06_final_build.rst``: both levels to GDS from the committed flow
+* ``R08_bench.rst``: bench, mutants and the latency measurement at two collectors
 * ``R07_first_signoff.rst``: the first whole sign-off runs, which did not finish

@@ -14,3 +14,4 @@ R05,b220baf*,flow_exporter,final,+129,0,+3.7,0,0,175862 (die),first top route fa
 R06,3940b1c,export_slice,final (GDS),+89.6,0,+9.5,0,0,16354 (die),sign-off slack +98.0 / +9.4; 82838 cells with fill; SLVT 5.3%
 R06,3940b1c,flow_exporter,final (GDS),+111.6,0,+5.2,0,0,175862 (die),sign-off slack +126.9 / +3.3; 16835 hold buffers; SLVT 0.8%
 R07,3940b1c / 82d800d,both,whole sign-off (unfinished),,,,,,,see the record: no verdict; top crossings and gatesim failed and were mended
+R08,e998afc,flow_exporter,RTL (bench and mutants),,,,,,,198.5 Gb/s; mutants 28/30 and 17/20; coverage 100%; latency 9 cycles (own white-box run)
