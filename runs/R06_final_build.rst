@@ -34,3 +34,8 @@ Weak points, left for the next runs:
 Cells: slice 82,838 with fill, decap and taps (28,585 logic, 8,696 flops),
 top 168,479 (47,802 logic, 11,148 flops); 0 unapproved; SLVT share of logic
 5.3% and 0.8%.
+
+Pictures of the routed levels, written by ``scripts/layout_image.tcl`` from
+the final DEFs, are ``doc/images/export_slice_routed.png`` and
+``doc/images/flow_exporter_routed.png``. In the top's, the M7 wires to the
+south row cover the north row.
