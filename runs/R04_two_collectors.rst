@@ -21,7 +21,8 @@ Checks on the placed designs:
 
 * placed-design gate: slice 7 macros, top 8 macros, 0 findings each (no
   unconstrained endpoint, no constraint matching nothing, macros legal,
-  every supply pin connected);
+  every supply pin connected). Before the chains were stitched the same
+  gate failed the slice with 11,152 unconstrained SI endpoints;
 * floorplan check: slice 8 of 8 items, top 9 of 9 (starting utilization
   48.5% placed against 47 +-2, pins in the specified order, channels 11.664
   and 7.560 um, 1.300:1);
