@@ -21,10 +21,11 @@ PNR_CORNERS := CORNERS="slow fast"
 
 # Each stage depends on a content stamp of the scripts it reads (see the
 # Makefile), so only the stages whose scripts changed are redone.
-PNR_OPEN := flow/common/platform.tcl flow/common/open.tcl flow/export_slice/settings.tcl \
-	flow/flow_exporter/settings.tcl $(PNR_HOOKS) tools/pnr.mk
-SLICE_OPEN := $(PNR_OPEN) $(wildcard constraints/export_slice.*.sdc)
-TOP_OPEN := $(PNR_OPEN) $(wildcard constraints/flow_exporter.*.sdc)
+# The top's power grid reads the slice's settings too.
+PNR_OPEN := flow/common/platform.tcl flow/common/open.tcl $(PNR_HOOKS) tools/pnr.mk
+SLICE_OPEN := $(PNR_OPEN) flow/export_slice/settings.tcl $(wildcard constraints/export_slice.*.sdc)
+TOP_OPEN := $(PNR_OPEN) flow/export_slice/settings.tcl flow/flow_exporter/settings.tcl \
+	$(wildcard constraints/flow_exporter.*.sdc)
 STAMP_slice_1 := $(call stamp,slice-1,$(SLICE_OPEN) flow/export_slice/floorplan.tcl flow/common/scan.tcl flow/common/pins.tcl)
 STAMP_slice_2 := $(call stamp,slice-2,$(SLICE_OPEN) flow/common/scan_swap.tcl flow/common/scan.tcl)
 STAMP_slice_3 := $(call stamp,slice-3,$(SLICE_OPEN) flow/export_slice/pdn.tcl)
