@@ -132,3 +132,27 @@ pnr-flow_exporter: $(TOP_PNR)/5_stitch.odb
 route-flow_exporter: $(foreach suffix,$(FINAL_SUFFIXES),$(TOP_FINAL)/flow_exporter.$(suffix))
 check-place-export_slice: $(SLICE_PNR)/check_place.log
 check-place-flow_exporter: $(TOP_PNR)/check_place.log
+
+# Flat timing of the whole design, one corner a session: the top's final
+# netlist with each slice's netlist and parasitics in place
+FLAT := $(PNR_BUILD)/flat
+FLAT_INPUTS := SLICE_NETLIST=$(SLICE_FINAL)/export_slice.v SLICE_SPEF=$(SLICE_FINAL)/export_slice.spef \
+	TOP_NETLIST=$(TOP_FINAL)/flow_exporter.v TOP_SPEF=$(TOP_FINAL)/flow_exporter.spef
+FLAT_FILES := $(SLICE_FINAL)/export_slice.v $(SLICE_FINAL)/export_slice.spef \
+	$(TOP_FINAL)/flow_exporter.v $(TOP_FINAL)/flow_exporter.spef
+STAMP_flat := $(call stamp,flat,flow/common/platform.tcl flow/common/flat_timing.tcl constraints/flat_timing.sdc \
+	$(wildcard constraints/flow_exporter.*.sdc))
+$(FLAT)/%.log: $(FLAT_FILES) $(STAMP_flat)
+	$(call pnr_stage,flow_exporter,$(FLAT)/$*,CORNER=$* $(FLAT_INPUTS),flow/common/flat_timing.tcl)
+	@grep -E '^(FLAT|CLOCK) ' $@
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(FLAT)/slow.log $(FLAT)/fast.log
+
+# One slice without its parasitics must fail the run.
+flat-timing-bad: $(FLAT_FILES)
+	@mkdir -p $(FLAT)
+	@if CORNER=fast SKIP_SLICE=u_slice_3 $(FLAT_INPUTS) $(PNR) -threads $(PNR_THREADS) -no_splash -exit \
+		-log $(FLAT)/bad.log flow/common/flat_timing.tcl > /dev/null; then \
+		echo "flat timing passed with a slice's parasitics left out"; exit 1; \
+	else grep -m1 'FLAT fast FAIL' $(FLAT)/bad.log; fi
