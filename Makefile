@@ -64,6 +64,14 @@ cells-placed-$(1): build/$(1)/pnr/5_stitch.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call placed_report_rules,$(level))))
 
+# Cell-list report of each final netlist (fill, decaps, hold buffers)
+define final_report_rules
+.PHONY: cells-final-$(1)
+cells-final-$(1): build/$(1)/final/$(1).v
+	tclsh scripts/cell_report.tcl -out build/$(1)/final/cells.txt $$<
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_report_rules,$(level))))
+
 # Floorplan and scan targets of the placed designs
 SLICE_PLACED := build/export_slice/pnr/5_stitch.def
 TOP_PLACED := build/flow_exporter/pnr/5_stitch.def
@@ -148,3 +156,29 @@ test: celllist celllist-bad function \
 	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice scan-shift-export_slice scan-shift-bad \
 	cells-flow_exporter cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad scan-shift-flow_exporter \
 	reset-x reset-x-bad latency latency-bad equiv-placed equiv-bad early-export_slice early-flow_exporter
+
+# Supply feed points of the top's bumps
+# The committed list must match the routed layout's M9 straps.
+.PHONY: bumps bumps-update bumps-bad
+build/flow_exporter/final/bumps.toml: build/flow_exporter/final/flow_exporter.def scripts/bump_sources.py
+	$(PYTHON_EXE) scripts/bump_sources.py $< --out $@
+
+bumps: build/flow_exporter/final/bumps.toml
+	cmp $< signoff/flow_exporter.bumps.toml
+
+bumps-update: build/flow_exporter/final/bumps.toml
+	cp $< signoff/flow_exporter.bumps.toml
+
+# The slice has no M9 straps, so no bump reaches it.
+bumps-bad: build/export_slice/final/export_slice.def
+	@if $(PYTHON_EXE) scripts/bump_sources.py $< --out build/export_slice/final/bumps_bad.toml; then \
+		echo "feed points written for a layout without M9 straps"; exit 1; fi
+
+# Whole sign-off of both levels, slice first, and the project's own checks
+# on the final layouts
+.PHONY: signoff own-checks
+own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad
+
+signoff: all own-checks
+	signoff run signoff/export_slice.toml
+	signoff run signoff/flow_exporter.toml

@@ -1,5 +1,5 @@
 # flow_exporter: sign-off configuration of the top level
-include = "signoff/flow_exporter.limits.toml"
+include = ["signoff/flow_exporter.limits.toml", "signoff/flow_exporter.bumps.toml"]
 design = "designs/flow_exporter.json"
 
 [files]
