@@ -378,16 +378,42 @@ band is planned at 54 um and takes the rest of the height that the 1.3:1
 outline leaves. The die is 478.224 x 367.740 um (1.300:1),
 with 11.664 um channels between columns and 7.560 um between the rows. The
 record streams enter the band in the flow cache's order from the west and
-the export bus leaves it in the east. Slices 0 to 3 form the north row and 4
+the export bus leaves it in the east. Both clocks enter at the middle of the
+north edge on M7, since every register of the top stands in the band and
+every slice's clock pin is on its north edge. From the south edge the trunk
+crossed both rows of slices first, which cost about 85 ps of insertion delay
+at the fast corner and, through the 5% derate on both sides of each input's
+hold check, several hold buffers on every record input bit. Slices 0 to 3 form the north row and 4
 to 7 the south row, column by slice number modulo 4, which is how the
 distributor and the arbiter number their band stages.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen from the commit that records this section.
+The outlines follow from it and are frozen with it: the slice's from 47%
+starting utilization of its scan netlist, the top's from the 1.3:1 rectangle
+around two rows of four slices and the band.
+
+============== ========== =========== ============== ===================
+Level          Die width  Die height  Die area       Core
+============== ========== =========== ============== ===================
+export_slice   109.728 um 149.040 um  16,353.9 um2   105.41 x 144.72 um
+flow_exporter  478.224 um 367.740 um  175,862.1 um2  1.300:1, 2.16 um margin
+============== ========== =========== ============== ===================
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and is listed here with that reason.
 
 Power
 -----
 
 The 3% static drop allowed on each rail is split between the levels,
 because their drops add: 1.0% inside a slice, from its M6 pins, and 2.0% at
-the top, from the M9 bumps to the slices' pins. The slice's grid uses M1
+the top, from the M9 bumps to the slices' pins. The bumps stand on a
+43.2 um grid with the two rails alternating, as the integration notes give
+them, and the top's drop is analysed from feed points on the M9 straps under
+each bump's pad. The slice's grid uses M1
 and M2 rails and M5 and M6 straps at a 5.4 um pitch, with its supply pins on
 M6. The top adds M8 and M9 straps over the whole die, with via stacks down
 to the slices' M6 pins. Macro power for the analysis is the specification's

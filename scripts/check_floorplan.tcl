@@ -167,8 +167,10 @@ if {"pins" in $items} {
                 {*}[bus_bits rec${stream}_meta 16] rec${stream}_ready
         }
         lappend north exp_valid {*}[bus_bits exp_data 256] exp_sop exp_eop {*}[bus_bits exp_empty 5] exp_ready
-        set south [concat clk_core clk_inj rst_core_n rst_inj_n scan_en [bus_bits scan_in 78] [bus_bits scan_out 78]]
+        set clocks {clk_core clk_inj}
+        set south [concat rst_core_n rst_inj_n scan_en [bus_bits scan_in 78] [bus_bits scan_out 78]]
         on_edge $north north
+        on_edge $clocks north
         on_edge $south south
         set disorder {}
         set previous ""
@@ -182,7 +184,7 @@ if {"pins" in $items} {
         }
         verdict pin_order [expr {[llength $disorder] == 0}] \
             "[llength $north] north pins west to east[expr {[llength $disorder] ? ", out of order: [join [lrange $disorder 0 3] {, }]" : " in the specified order"}]"
-        set expected [concat $north $south]
+        set expected [concat $north $clocks $south]
     } else {
         set record [concat rec_valid [bus_bits rec_data 256] [bus_bits rec_meta 16] [bus_bits export_time 32] rec_credit]
         set queue [concat queue_grant queue_credit queue_pending [bus_bits queue_words 6] queue_valid \

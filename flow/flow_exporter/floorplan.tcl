@@ -102,12 +102,24 @@ for {set column 0} {$column < 4} {incr column} {
     set x [expr {$m + $side + $column * ($slice_width + $channel_x) + $slice_width / 2}]
     place_pin_row $chains south [expr {$x - 15.0}] [expr {$x + 15.0}] $top(pin_layer)
 }
-set control_pins {clk_core rst_core_n scan_en clk_inj rst_inj_n}
+set control_pins {rst_core_n scan_en rst_inj_n}
 for {set bit 72} {$bit < 78} {incr bit} {
     lappend control_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 set x [expr {$m + $side + 2 * $slice_width + 1.5 * $channel_x}]
 place_pin_row $control_pins south [expr {$x - 5.0}] [expr {$x + 5.0}] $top(pin_layer)
+
+# Clock pins
+# Every register of the top stands in the north band, and the slices' clock
+# pins are on their north edges, so both clocks enter at the middle of the
+# north edge, on M7 above the data pins. From the south edge the trunk first
+# crossed both slice rows, which added about 85 ps to every register's
+# insertion delay, and 5% of that twice to the hold check of every input.
+set ytop [expr {double([[$block getDieArea] yMax]) / $dbu}]
+place_pin -pin_name clk_core -layer $top(clock_pin_layer) -location [list [expr {$middle - $top(clock_pin_gap) / 2}] $ytop] \
+    -force_to_die_boundary
+place_pin -pin_name clk_inj -layer $top(clock_pin_layer) -location [list [expr {$middle + $top(clock_pin_gap) / 2}] $ytop] \
+    -force_to_die_boundary
 pnr_hook floorplan
 
 write_db $::env(OUT).odb

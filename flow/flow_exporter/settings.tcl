@@ -9,6 +9,8 @@ set top(slice_halo) 2.0
 # Shortest piece of row kept beside the slices, in um
 set top(row_min_width) 14.0
 set top(pin_layer) M5
+set top(clock_pin_layer) M7
+set top(clock_pin_gap) 6.0
 
 # Routing
 set top(min_routing_layer) M2
