@@ -51,9 +51,24 @@ $(TOP_SIM)/scan_shift.log: $(TOP_PNR)/5_stitch.v $(SLICE_PNR)/5_stitch.v $(TOP_S
 	@mv $@.tmp $@
 	@grep '^scan:' $@
 
-.PHONY: scan-shift-export_slice scan-shift-flow_exporter
+# Final netlists, whose chains were reordered by clock leaf after the tree:
+# same flops and inversions a chain, so the stitch stage's chain files hold.
+$(SLICE_SIM)/scan_shift_final.log: $(SLICE_FINAL)/export_slice.v $(SLICE_PNR)/chains.txt $(SIM_CELL_MODELS) $(STAMP_scan_shift)
+	@$(call scan_shift,export_slice,9,$(SLICE_FINAL)/export_slice.v,$(SLICE_PNR)/chains.txt,$@) \
+		|| { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^scan:' $@
+$(TOP_SIM)/scan_shift_final.log: $(TOP_FINAL)/flow_exporter.v $(SLICE_FINAL)/export_slice.v $(TOP_SIM)/chains.txt \
+		$(SIM_CELL_MODELS) $(STAMP_scan_shift)
+	@$(call scan_shift,flow_exporter,78,$(TOP_FINAL)/flow_exporter.v $(SLICE_FINAL)/export_slice.v,$(TOP_SIM)/chains.txt,$@) \
+		|| { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^scan:' $@
+
+.PHONY: scan-shift-export_slice scan-shift-flow_exporter scan-shift-final
 scan-shift-export_slice: $(SLICE_SIM)/scan_shift.log
 scan-shift-flow_exporter: $(TOP_SIM)/scan_shift.log
+scan-shift-final: $(SLICE_SIM)/scan_shift_final.log $(TOP_SIM)/scan_shift_final.log
 
 # Four-state reset check of the RTL with Poppy: no control output unknown
 # after both resets. reset-x-bad shows the check failing on a corrupted output.
