@@ -177,7 +177,7 @@ bumps-bad: build/export_slice/final/export_slice.def
 # Whole sign-off of both levels, slice first, and the project's own checks
 # on the final layouts
 .PHONY: signoff own-checks
-own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad
+own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad scan-shift-final
 
 signoff: all own-checks
 	signoff run signoff/export_slice.toml

@@ -38,6 +38,7 @@ foreach entry $memory_clocks {
     hang_on_tree $iterm $clock $setting(clock_memory_buffer) $setting(clock_memory_depth)
 }
 detailed_placement
+source flow/common/scan_order.tcl
 estimate_parasitics -placement
 report_cts
 report_clock_latency -digits 1
