@@ -14,7 +14,8 @@ set pitch $slice(strap_pitch)
 define_pdn_grid -name core -voltage_domains CORE -pins $slice(supply_pin_layer)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $slice(m5_offset) -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width $slice(m5_width) -spacing 0.072 -pitch $slice(m5_pitch) \
+    -offset $slice(m5_offset) -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $slice(m6_offset) \
     -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

@@ -21,6 +21,12 @@ set slice(max_routing_layer) M6
 
 # Power grid
 set slice(strap_pitch) 5.4
+# The small memories draw their current through the M5 straps that cross
+# their M4 supply bars. At the M6 pitch with 0.12 um straps, one strap of
+# each net crossed the template SRAM and it saw a 1.4% drop, over the
+# slice's 1%.
+set slice(m5_pitch) 2.7
+set slice(m5_width) 0.216
 set slice(m5_offset) 1.2
 set slice(m6_offset) 1.2
 set slice(supply_pin_layer) M6
