@@ -142,12 +142,14 @@ FLAT_FILES := $(SLICE_FINAL)/export_slice.v $(SLICE_FINAL)/export_slice.spef \
 	$(TOP_FINAL)/flow_exporter.v $(TOP_FINAL)/flow_exporter.spef
 STAMP_flat := $(call stamp,flat,flow/common/platform.tcl flow/common/flat_timing.tcl constraints/flat_timing.sdc \
 	$(wildcard constraints/flow_exporter.*.sdc))
-$(FLAT)/%.log: $(FLAT_FILES) $(STAMP_flat)
+# The log stays when the run fails; the target is a mark of a passing run.
+$(FLAT)/%.pass: $(FLAT_FILES) $(STAMP_flat)
 	$(call pnr_stage,flow_exporter,$(FLAT)/$*,CORNER=$* $(FLAT_INPUTS),flow/common/flat_timing.tcl)
-	@grep -E '^(FLAT|CLOCK) ' $@
+	@grep -E '^(FLAT|CLOCK) ' $(FLAT)/$*.log
+	@touch $@
 
 .PHONY: flat-timing flat-timing-bad
-flat-timing: $(FLAT)/slow.log $(FLAT)/fast.log
+flat-timing: $(FLAT)/slow.pass $(FLAT)/fast.pass
 
 # One slice without its parasitics must fail the run.
 flat-timing-bad: $(FLAT_FILES)
