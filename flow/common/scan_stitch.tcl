@@ -286,9 +286,9 @@ proc walk_enable {net parity depth} {
         incr fanout
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master -> kind]} {
+        if {[regexp {^(BUF|INV|CKINV)} $master -> kind]} {
             incr tree_cells
-            set next [expr {$kind eq "INV" ? 1 - $parity : $parity}]
+            set next [expr {$kind eq "BUF" ? $parity : 1 - $parity}]
             walk_enable [[output_iterm $inst] getNet] $next [expr {$depth + 1}]
         } else {
             dict set enable_loads "[$inst getName]/[[$iterm getMTerm] getName]" $parity
