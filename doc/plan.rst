@@ -414,8 +414,12 @@ the top, from the M9 bumps to the slices' pins. The bumps stand on a
 43.2 um grid with the two rails alternating, as the integration notes give
 them, and the top's drop is analysed from feed points on the M9 straps under
 each bump's pad. The slice's grid uses M1
-and M2 rails and M5 and M6 straps at a 5.4 um pitch, with its supply pins on
-M6. The top adds M8 and M9 straps over the whole die, with via stacks down
+and M2 rails, M5 straps 0.216 um wide at a 2.7 um pitch and M6 straps at a
+5.4 um pitch, with its supply pins on M6. The M5 pitch is set by the small
+memories: sign-off adds the specification's estimate to each macro's own
+Liberty power, which puts 3 to 6 mW into the template SRAM and each register
+file, and all of it enters through the M5 straps that cross their M4 supply
+bars. The top adds M8 and M9 straps over the whole die, with via stacks down
 to the slices' M6 pins. Macro power for the analysis is the specification's
 estimate: 3 mW for each 256x128, 1.5 mW for each 64x64 and 0.5 mW for each
 32x46.

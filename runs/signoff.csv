@@ -1,0 +1,17 @@
+name,figure,value
+export_slice,bench_cycles,12071
+export_slice,bench_export_gbps,198.5
+export_slice,bench_record_to_export_ns,54.03
+export_slice,cell_area_um2,5876.51
+export_slice,core_area_um2,15254.6
+export_slice,die_area_um2,16353.9
+export_slice,excepted_endpoints,186
+export_slice,exceptions,8
+export_slice,hold_slack_ns,0.010311
+export_slice,max_delays_ns,6
+export_slice,period_ns,1
+export_slice,power_mw,45.4673
+export_slice,setup_slack_ns,0.053634
+export_slice,synth_cells,29661
+export_slice,timed_endpoints,36640
+export_slice,wire_length_um,322381
