@@ -15,3 +15,9 @@ R06,3940b1c,export_slice,final (GDS),+89.6,0,+9.5,0,0,16354 (die),sign-off slack
 R06,3940b1c,flow_exporter,final (GDS),+111.6,0,+5.2,0,0,175862 (die),sign-off slack +126.9 / +3.3; 16835 hold buffers; SLVT 0.8%
 R07,3940b1c / 82d800d,both,whole sign-off (unfinished),,,,,,,see the record: no verdict; top crossings and gatesim failed and were mended
 R08,e998afc,flow_exporter,RTL (bench and mutants),,,,,,,198.5 Gb/s; mutants 28/30 and 17/20; coverage 100%; latency 9 cycles (own white-box run)
+R09,3b4ca13,flow_exporter,final (GDS),+142.6,0,+6.3,302 over adjusted capacity (free tracks),0,175862 (die),clock pins at the middle of the north edge; 11054 hold buffers (16835 in R06)
+R09,1ace623,export_slice,final (GDS),+60.3,0,+10.5,1,0,16354 (die),chains reordered by clock leaf after the tree; 1928 hold buffers (4016)
+R09,1ace623,flow_exporter,final (GDS),+117.7,0,+4.0,,0,175862 (die),chains reordered by clock leaf; 5605 hold buffers
+R10,d4985e4,export_slice,whole sign-off,+98.0,,+9.4,,0,16354 (die),SIGNOFF FAIL: 26 passed; ir 1.43% (VDD) and 1.34% (VSS) against 1% at the template SRAM and register files
+R11,8aca10e,export_slice,whole sign-off,+53.6,,+10.3,1,0,16354 (die),SIGNOFF PASS: 27 passed; ir 0.40% and 0.38% with M5 straps at 2.7 um; 45.5 mW
+R11,65ebab9,flow_exporter,final (GDS),+119.7,0,+6.3,,0,175862 (die),6646 hold buffers; flat timing between registers +48.4 / +33.1 ps (SS) and +434.3 / +10.4 ps (FF)

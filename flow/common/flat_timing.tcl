@@ -140,12 +140,42 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 report_checks -path_delay max -digits 1 -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -digits 1 -group_path_count 3 -format full_clock_expanded
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+# Judgement
+# Paths between registers, in either level or across the boundary, must
+# meet setup and hold here. Paths from and to the top's ports are reported
+# only: in a flat run their budgets count from the mean arrival over the
+# registers of both levels, about 10 ps ahead of the top's own registers,
+# while the specification and the top's sign-off count them from the top's.
+proc worst_paths {delay} {
+    set internal ""
+    set port ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 50000 -endpoint_path_count 1 -sort_by_slack] {
+        set at_port [expr {[get_property [get_property $path startpoint] is_port] || \
+            [get_property [get_property $path endpoint] is_port]}]
+        if {$at_port && $port eq ""} {
+            set port [get_property $path slack]
+        }
+        if {!$at_port && $internal eq ""} {
+            set internal [get_property $path slack]
+            set internal_end [get_full_name [get_property $path endpoint]]
+        }
+        if {$internal ne "" && $port ne ""} {
+            break
+        }
+    }
+    if {$internal eq ""} {
+        error "no path between registers among the worst $delay paths"
+    }
+    return [list $internal $port $internal_end]
+}
+lassign [worst_paths max] setup setup_port setup_end
+lassign [worst_paths min] hold hold_port hold_end
 set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
-puts [format "FLAT %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f unannotated %d" \
-    $corner $setup $setup_tns $hold $hold_tns $unannotated]
+puts [format "FLAT %s setup_wns_ps %.1f hold_wns_ps %.1f between registers, at %s and %s" \
+    $corner $setup $hold $setup_end $hold_end]
+puts [format "FLAT %s ports setup_wns_ps %s hold_wns_ps %s, all paths setup_tns_ps %.1f hold_tns_ps %.1f, unannotated %d" \
+    $corner $setup_port $hold_port $setup_tns $hold_tns $unannotated]
 
 set faults {}
 if {$unannotated > 0} {
