@@ -98,10 +98,24 @@ check-floorplan-bad: $(TOP_PLACED) $(SLICE_LEF)
 	grep -q 'FAIL pin_order' build/cases/pins_swapped_check.log
 	echo "floorplan check rejects the swapped pins as expected"
 
-# Layout pictures
+# Layout pictures, in um a pixel
+IMAGE_RES_export_slice := 0.2
+IMAGE_RES_flow_exporter := 0.6
 build/%/pnr/placed.png: build/%/pnr/5_stitch.def
-	DEF=$< PNG=$@ $(if $(filter flow_exporter,$*),EXTRA_LEF=$(SLICE_LEF)) QT_QPA_PLATFORM=offscreen \
+	DEF=$< PNG=$@ RES=$(IMAGE_RES_$*) $(if $(filter flow_exporter,$*),EXTRA_LEF=$(SLICE_LEF)) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/layout_image.tcl > $@.log 2>&1
+define routed_image_rules
+build/$(1)/final/routed.png: build/$(1)/final/$(1).def
+	DEF=$$< PNG=$$@ RES=$(IMAGE_RES_$(1)) $(if $(filter flow_exporter,$(1)),EXTRA_LEF=$(SLICE_LEF)) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/layout_image.tcl > $$@.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call routed_image_rules,$(level))))
+
+# The committed pictures of each level, placed and routed
+.PHONY: images
+images: $(foreach level,$(LEVELS),build/$(level)/pnr/placed.png build/$(level)/final/routed.png)
+	$(foreach level,$(LEVELS),cp build/$(level)/pnr/placed.png doc/images/$(level)_placed.png && \
+		cp build/$(level)/final/routed.png doc/images/$(level)_routed.png &&) true
 
 # Final GDS
 # The routed DEF is streamed by KLayout with the cells' own layouts. The
