@@ -261,7 +261,142 @@ foreach net $tie_nets {
     odb::dbNet_destroy $net
 }
 
-# Legal places for a new port buffer
+# scan_en tree rebuilt by location, at levels that set scan_en_tree
+# Timing-driven placement buffers scan_en as one net of every scan flop, and
+# at the top its buffers ended strung across the die, 42 levels deep. The
+# tree is taken down to its loads and built again from below: the loads are
+# split by location into groups of at most the leaf fanout, each group gets a
+# buffer beside its centre, and those buffers are grouped again by the upper
+# fanout until the port drives few enough. Repair after the clock tree then
+# buffers any net of it that is too long for the slew limit.
+proc enable_tree {net parity} {
+    set cells {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master -> kind]} {
+            set output [output_iterm $inst]
+            if {[llength [[$output getNet] getBTerms]] > 0} {
+                error "scan_en buffer [$inst getName] drives a port"
+            }
+            lappend cells $inst
+            lassign [enable_tree [$output getNet] [expr {$kind eq "BUF" ? $parity : 1 - $parity}]] more_cells more_loads
+            lappend cells {*}$more_cells
+            lappend loads {*}$more_loads
+        } elseif {$parity != 0} {
+            error "scan_en reaches [$inst getName] inverted"
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return [list $cells $loads]
+}
+
+# Location of a load: its pin's shapes, else its cell's centre
+proc load_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split {iterm x y} entries into groups of at most size, cutting across the
+# longer side so that each cut leaves whole groups on both sides.
+proc split_loads {entries size} {
+    set count [llength $entries]
+    set groups_wanted [expr {($count + $size - 1) / $size}]
+    if {$groups_wanted <= 1} {
+        return [list $entries]
+    }
+    set xs [lmap entry $entries { lindex $entry 1 }]
+    set ys [lmap entry $entries { lindex $entry 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $entries]
+    set left_groups [expr {$groups_wanted / 2}]
+    set cut [expr {($count * $left_groups + $groups_wanted - 1) / $groups_wanted}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+        [split_loads [lrange $sorted $cut end] $size]]
+}
+
+if {[info exists setting(scan_en_tree)]} {
+    lassign $setting(scan_en_tree) leaf_fanout upper_fanout
+    lassign $setting(scan_en_buffers) leaf_name upper_name
+    set enable_net [port_net scan_en]
+    lassign [enable_tree $enable_net 0] old_cells loads
+    set old_nets [lmap inst $old_cells { [output_iterm $inst] getNet }]
+    foreach inst $old_cells {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $old_nets {
+        odb::dbNet_destroy $net
+    }
+    set entries {}
+    foreach iterm $loads {
+        lappend entries [list $iterm {*}[load_point $iterm]]
+    }
+    set tree_level 0
+    set fanout $leaf_fanout
+    set master [$db findMaster $leaf_name]
+    while {[llength $entries] > $upper_fanout || $tree_level == 0} {
+        set next {}
+        set index 0
+        foreach group [split_loads $entries $fanout] {
+            # The buffer goes beside the group's centre, on the place of the
+            # standard cell nearest to it; legalization moves it off that cell.
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                incr sum_x [lindex $entry 1]
+                incr sum_y [lindex $entry 2]
+            }
+            set centre_x [expr {$sum_x / [llength $group]}]
+            set centre_y [expr {$sum_y / [llength $group]}]
+            set best ""
+            set best_distance 0
+            foreach entry $group {
+                lassign $entry iterm x y
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    continue
+                }
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [list $x $y]
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                set best [list $centre_x $centre_y]
+            }
+            set name "scan_en_tree_${tree_level}_$index"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            [output_iterm $buffer] connect $net
+            foreach entry $group {
+                attach [lindex $entry 0] $net
+            }
+            lassign $best x y
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            set input [$buffer findITerm A]
+            lappend next [list $input $x $y]
+            incr index
+        }
+        puts "scan_en tree level $tree_level: [llength $next] buffers of [$master getName] for [llength $entries] loads"
+        set entries $next
+        incr tree_level
+        set fanout $upper_fanout
+        set master [$db findMaster $upper_name]
+    }
+    foreach entry $entries {
+        attach [lindex $entry 0] $enable_net
+    }
+    puts "scan_en tree rebuilt: [llength $old_cells] cells taken down, $tree_level levels built"
+}
+
+# Legal places for a new port buffer and the scan_en tree
 pnr_hook stitch
 detailed_placement
 check_placement

@@ -34,6 +34,10 @@ set top(scan_chains) {clk_core {72 73 74 75} clk_inj {76 77}}
 set top(scan_band) 2.16
 # Largest fanout in the scan_en tree
 set top(scan_en_fanout) 64
+# Placement leaves scan_en strung across the die: build it again by location,
+# with these fanouts at the leaves and above, and these buffers.
+set top(scan_en_tree) {32 16}
+set top(scan_en_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set top(scan_out_buffer) BUFx2_ASAP7_75t_R
 set top(synchronizer_first) {*sync*.first$*}
 
