@@ -107,3 +107,17 @@ proc report_timing_summary {} {
     report_tns -min -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Margins for slew and capacitance repair, at levels that set them: the
+# extracted wires come out slower than the routes' estimate.
+proc design_repair_options {} {
+    upvar #0 setting setting
+    set options {}
+    if {[info exists setting(slew_margin)]} {
+        lappend options -slew_margin $setting(slew_margin)
+    }
+    if {[info exists setting(cap_margin)]} {
+        lappend options -cap_margin $setting(cap_margin)
+    }
+    return $options
+}

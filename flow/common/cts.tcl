@@ -60,7 +60,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup -setup_margin $setting(setup_margin)
 repair_timing -hold -hold_margin $setting(hold_margin)
 detailed_placement

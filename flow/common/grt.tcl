@@ -33,7 +33,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup -setup_margin $setting(setup_margin)
 repair_timing -hold -hold_margin $setting(hold_margin)
 detailed_placement

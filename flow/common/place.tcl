@@ -4,7 +4,13 @@ source flow/common/open.tcl
 
 set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_layer)
 pnr_hook place
-global_placement -timing_driven -density $setting(place_density)
+# Levels that set place_routability also let the placer spread cells where
+# its congestion estimate runs over.
+set place_options [list -timing_driven -density $setting(place_density)]
+if {[info exists setting(place_routability)] && $setting(place_routability)} {
+    lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 detailed_placement
 check_placement
 

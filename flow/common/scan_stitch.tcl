@@ -370,9 +370,10 @@ if {[info exists setting(scan_en_tree)]} {
             if {$best eq ""} {
                 set best [list $centre_x $centre_y]
             }
-            set name "scan_en_tree_${tree_level}_$index"
-            set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            # Nets and cells take different names: a parasitics file whose
+            # name map holds one name twice left these nets unannotated.
+            set buffer [odb::dbInst_create $block $master "scan_en_tree_${tree_level}_$index"]
+            set net [odb::dbNet_create $block "scan_en_${tree_level}_$index"]
             [output_iterm $buffer] connect $net
             foreach entry $group {
                 attach [lindex $entry 0] $net

@@ -25,6 +25,9 @@ set top(m9_width) 1.6
 
 # Placement
 set top(place_density) 0.60
+# The band's middle, where the distributor meets the middle channel, ran over
+# the horizontal layers' capacity at global route.
+set top(place_routability) 1
 set top(tap_distance) 25
 
 # Scan
@@ -58,13 +61,19 @@ set top(memories_on_register_tree) {}
 # extracted layout, so the top aims further than the slice.
 set top(setup_margin) 5
 set top(hold_margin) 15
+# Slew repair aims 20% under the limits: one slice input read 7% over its
+# limit at sign-off's extraction after a repair that met it on estimates.
+set top(slew_margin) 20
 
 # Global route
 # Capacity kept back per layer for the detailed router's vias and pin
 # access. M2 also carries the rails' neighbours and most pin access, so it
 # keeps back the most. Higher shares only moved the count of crowded gcell
 # edges, never the tightest spot, and detailed routing closed in either case.
-set top(route_adjustments) {M2 0.4 M3 0.25 M4-M7 0.1}
+# M7 keeps nothing back: over the slices it carries straight wires only, with
+# no pin to reach, and the grid's via stacks there are already obstructions.
+# With 10% kept back it ran one track over on 336 edges above the north row.
+set top(route_adjustments) {M2 0.4 M3 0.25 M4-M6 0.1 M7 0}
 
 # Final
 set top(fill_cells) {}
