@@ -31,16 +31,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default cut arrays break the kit's via spacing, which wants 0.34 by
 # 0.08 um on V6 and 0.114 um on V8; one pitch of 0.34 by 0.114 serves the
-# whole stack.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+# whole stack. At most two columns of cuts: the stack's M7 landing then
+# stays 0.628 um wide, under M7's largest width across its direction (0.64
+# um); four columns under a 1.6 um M9 strap made it 1.392 um.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
 # Their supply pins are the M6 straps across the whole slice; every M9 strap
-# that crosses one drops a via stack onto it.
+# that crosses one drops a via stack onto it, two columns wide as above.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells export_slice \
     -halo [list $top(slice_halo) $top(slice_halo)]
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 
 pdngen
 check_power_grid -net VDD
