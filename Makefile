@@ -188,10 +188,31 @@ bumps-bad: build/export_slice/final/export_slice.def
 	@if $(PYTHON_EXE) scripts/bump_sources.py $< --out build/export_slice/final/bumps_bad.toml; then \
 		echo "feed points written for a layout without M9 straps"; exit 1; fi
 
+# M4 width rule at the top outside the slices' memories, which have no layout
+# and which sign-off's deck does not take as black boxes inside a block
+memory_m4_width = $(PYTHON_EXE) scripts/memory_m4_width.py $(1) build/flow_exporter/final/flow_exporter.def \
+	build/export_slice/final/export_slice.def $(MEMORY_LEFS) --out $(2)
+
+.PHONY: memory-m4 memory-m4-bad
+memory-m4: build/flow_exporter/final/flow_exporter.gds build/flow_exporter/final/flow_exporter.def \
+		build/export_slice/final/export_slice.def
+	$(call memory_m4_width,$<,build/flow_exporter/final/memory_m4.txt)
+
+# The check must fail on the top's GDS with one 96 nm M4 pad in the corner
+# between the die edge and the core, where no other M4 merges with it.
+memory-m4-bad: build/flow_exporter/final/flow_exporter.gds
+	mkdir -p build/cases
+	$(PYTHON_EXE) tests/cases/add_m4_pad.py $< build/cases/m4_pad.gds 0.5 0.5
+	if $(call memory_m4_width,build/cases/m4_pad.gds,build/cases/m4_pad.txt); then \
+		echo "memory M4 check passed a pad outside the memories"; exit 1; fi
+	grep -q '^MEMORY M4 WIDTH FAIL' build/cases/m4_pad.txt
+	echo "memory M4 check rejects the pad in the corner as expected"
+
 # Whole sign-off of both levels, slice first, and the project's own checks
 # on the final layouts
 .PHONY: signoff own-checks
-own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad scan-shift-final
+own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad scan-shift-final \
+	memory-m4 memory-m4-bad
 
 signoff: all own-checks
 	signoff run signoff/export_slice.toml
