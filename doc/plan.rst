@@ -405,6 +405,17 @@ flow_exporter  478.224 um 367.740 um  175,862.1 um2  1.300:1, 2.16 um margin
 A later change to the RTL needs a reason from a report, a review or a
 failing test, and is listed here with that reason.
 
+* Assertion arming, in the twelve modules that carry assertions (commit
+  after 14fef48). Reason: a failing test. Sign-off's gate-level run of the
+  top's final netlist from its third random start failed every run at 3 ns
+  on ``no_credit_unless_running`` in slice 4's export queue: from a random
+  power-on state the reset synchronizer's, stretcher's and distribution
+  flops pulsed the reset for a cycle before the port's reset reached them,
+  which armed the checks while the state was still undefined. The checks
+  now arm once a reset has held for twelve cycles in a row; a real reset is
+  stretched to at least 21. Only code outside synthesis changed, so the
+  netlists are the same.
+
 Power
 -----
 

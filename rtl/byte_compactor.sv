@@ -27,13 +27,22 @@ module byte_compactor (
 );
 
 `ifndef SYNTHESIS
-    // The checks start once the first reset has reached this module, because
-    // its state is undefined from power-on until then.
+    // The checks start once a reset has held this module for twelve cycles in
+    // a row, because its state is undefined from power-on until then. From a
+    // random power-on state the reset synchronizer's, stretcher's and
+    // distribution flops can pulse the reset for up to seven cycles before the
+    // port's reset reaches this module.
     reg checks_armed = 1'b0;
+    reg [3:0] reset_run = 4'd0;
 
     always @(posedge clk) begin
-        if (reset === 1'b1)
-            checks_armed <= 1'b1;
+        if (reset === 1'b1) begin
+            reset_run <= reset_run + {3'd0, reset_run != 4'd15};
+            if (reset_run >= 4'd11)
+                checks_armed <= 1'b1;
+        end else begin
+            reset_run <= 4'd0;
+        end
     end
 
     reset_known: assert property (@(posedge clk) checks_armed |-> !$isunknown(reset));

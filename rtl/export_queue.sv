@@ -381,29 +381,46 @@ module export_queue (
 `ifndef SYNTHESIS
     // Pointers are undefined from power-on until the first clear, and the
     // clear's own flops until each side has seen its reset, since a netlist
-    // may start from any state.
+    // may start from any state. A side counts as reset once its reset has
+    // held for twelve cycles in a row: from a random power-on state the reset
+    // synchronizer's, stretcher's and distribution flops can pulse the reset
+    // for up to seven cycles before the port's reset arrives.
     reg core_armed;
     reg inject_armed;
     reg core_defined;
     reg inject_defined;
+    reg [3:0] core_reset_run;
+    reg [3:0] inject_reset_run;
 
     initial begin
         core_armed = 1'b0;
         inject_armed = 1'b0;
         core_defined = 1'b0;
         inject_defined = 1'b0;
+        core_reset_run = 4'd0;
+        inject_reset_run = 4'd0;
     end
 
     always @(posedge clk_core) begin
-        if (rst_core === 1'b1)
-            core_armed <= 1'b1;
+        if (rst_core === 1'b1) begin
+            core_reset_run <= core_reset_run + {3'd0, core_reset_run != 4'd15};
+            if (core_reset_run >= 4'd11)
+                core_armed <= 1'b1;
+        end else begin
+            core_reset_run <= 4'd0;
+        end
         if (request_core === 1'b1 && core_armed && inject_armed)
             core_defined <= 1'b1;
     end
 
     always @(posedge clk_inj) begin
-        if (rst_inj === 1'b1)
-            inject_armed <= 1'b1;
+        if (rst_inj === 1'b1) begin
+            inject_reset_run <= inject_reset_run + {3'd0, inject_reset_run != 4'd15};
+            if (inject_reset_run >= 4'd11)
+                inject_armed <= 1'b1;
+        end else begin
+            inject_reset_run <= 4'd0;
+        end
         if (clear_inject === 1'b1 && inject_armed)
             inject_defined <= 1'b1;
     end
