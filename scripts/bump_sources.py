@@ -12,7 +12,7 @@ import sys
 BUMP_PITCH = 43.2
 PAD_WIDTH = 20.0
 POINT_STEP = 2.16
-FIRST_BUMP = (7.76, 21.6)
+M9_STRAP_WIDTH = 2000
 
 
 def read_straps(path, layer, width_dbu):
@@ -58,19 +58,22 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    straps, width, height = read_straps(args.def_file, "M9", 1600)
+    straps, width, height = read_straps(args.def_file, "M9", M9_STRAP_WIDTH)
     for net, found in straps.items():
         if len(found) < 10:
             sys.exit("only %d M9 straps of %s found" % (len(found), net))
 
     sources = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
-    row = 0
-    y = FIRST_BUMP[1]
-    while y + PAD_WIDTH / 2 <= height:
-        column = 0
-        x = FIRST_BUMP[0]
-        while x + PAD_WIDTH / 2 <= width:
+    # As many bumps as fit with their pads on the die, centred on it
+    columns = int((width - PAD_WIDTH) / BUMP_PITCH) + 1
+    rows = int((height - PAD_WIDTH) / BUMP_PITCH) + 1
+    first_x = (width - (columns - 1) * BUMP_PITCH) / 2
+    first_y = (height - (rows - 1) * BUMP_PITCH) / 2
+    for row in range(rows):
+        y = first_y + row * BUMP_PITCH
+        for column in range(columns):
+            x = first_x + column * BUMP_PITCH
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
             points = []
             for strap_x, low, high in straps[net]:
@@ -85,10 +88,6 @@ def main():
                 sys.exit("bump at %.2f %.2f reaches no %s strap" % (x, y, net))
             sources[net].extend(points)
             bumps[net] += 1
-            column += 1
-            x += BUMP_PITCH
-        row += 1
-        y += BUMP_PITCH
 
     with open(args.out, "w") as out:
         out.write("# Supply feed points of flow_exporter's bumps, written by scripts/bump_sources.py\n")

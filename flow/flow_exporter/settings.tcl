@@ -19,9 +19,13 @@ set top(max_routing_layer) M7
 # Power grid
 set top(supply_layers) {M8 M9}
 set top(strap_pitch) 5.4
-set top(mesh_pitch) 21.6
+# Each net's M8 and M9 straps every 10.8 um, M9 at 2.0 um (its widest).
+# With 1.6 um M9 and 1.2 um M8 every 21.6 um, and bumps fed from the west
+# edge, sign-off read 5.1% of drop at the east column's slices; M8 at
+# 1.5 um left the band's VSS stacks no room beside the M8 straps.
+set top(mesh_pitch) 10.8
 set top(m8_width) 1.2
-set top(m9_width) 1.6
+set top(m9_width) 2.0
 
 # Placement
 set top(place_density) 0.60
@@ -61,6 +65,10 @@ set top(memories_on_register_tree) {}
 # extracted layout, so the top aims further than the slice.
 set top(setup_margin) 5
 set top(hold_margin) 15
+# The record inputs' hold fell by up to 16 ps more than other paths' from
+# global route to the extracted layout: their repair aims 12 ps further.
+set top(input_hold_margin) 12
+set top(input_hold_ports) {clk_core {rec?_valid rec?_data[*] rec?_meta[*]} clk_inj exp_ready}
 # Slew repair aims 20% under the limits: one slice input read 7% over its
 # limit at sign-off's extraction after a repair that met it on estimates.
 set top(slew_margin) 20
