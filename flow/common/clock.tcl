@@ -121,3 +121,18 @@ proc design_repair_options {} {
     }
     return $options
 }
+
+# Extra hold margin on input ports' paths, at levels that set it: at the top
+# the record inputs' hold fell by up to 16 ps from global route to the
+# extracted layout, against a few ps on paths between registers. Their
+# minimum input delay is taken that much below the constraints' for repair.
+proc tighten_input_hold {} {
+    upvar #0 setting setting
+    if {![info exists setting(input_hold_margin)]} {
+        return
+    }
+    foreach {clock pattern} $setting(input_hold_ports) {
+        set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$setting(input_hold_margin)}] \
+            [get_ports $pattern]
+    }
+}

@@ -50,6 +50,7 @@ report_clock_skew -digits 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 leave_scan_enable_free
+tighten_input_hold
 
 # Port buffers
 # Every switching port gets a buffer of its own, which the repairs keep.

@@ -6,6 +6,7 @@ source flow/common/clock.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 leave_scan_enable_free
+tighten_input_hold
 
 set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_layer) \
     -clock $setting(clock_trunk_layers)
