@@ -57,13 +57,13 @@ Power
 -----
 
 The macro's supplies are VDD and VSS on M9 straps 2.0 um wide, each net
-every 10.8 um, the two nets 4.0 um apart. The chip feeds them from
+every 5.4 um, the two nets alternating 2.7 um apart. The chip feeds them from
 micro-bumps on a 43.2 um square grid, VDD and VSS alternating like a
 checkerboard, so each net has a bump every 61 um along the diagonals. The
 grid holds as many bumps as fit with their pads on the die, 11 columns by 9
 rows (50 VDD, 49 VSS), centred on it: the first bump's centre is 23.112 um
 from the west edge and 11.070 um from the south edge. Each bump has a 20 um
-pad that reaches the straps of its net under it, two in most places. The
+pad that reaches four straps of its net under it. The
 drop analysis feeds each net at points every 2.16 um along those straps
 under each pad. ``scripts/bump_sources.py`` writes those points from the
 routed DEF into the sign-off configuration.

@@ -12,10 +12,9 @@ import sys
 BUMP_PITCH = 43.2
 PAD_WIDTH = 20.0
 POINT_STEP = 2.16
-M9_STRAP_WIDTH = 2000
 
 
-def read_straps(path, layer, width_dbu):
+def read_straps(path, layer):
     straps = {"VDD": [], "VSS": []}
     units = None
     die = None
@@ -42,7 +41,7 @@ def read_straps(path, layer, width_dbu):
             if found:
                 net = found.group(1)
             found = shape.search(line)
-            if found and net in straps and int(found.group(1)) == width_dbu:
+            if found and net in straps:
                 x1, y1 = int(found.group(2)), int(found.group(3))
                 x2 = x1 if found.group(4) == "*" else int(found.group(4))
                 y2 = y1 if found.group(5) == "*" else int(found.group(5))
@@ -58,7 +57,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    straps, width, height = read_straps(args.def_file, "M9", M9_STRAP_WIDTH)
+    straps, width, height = read_straps(args.def_file, "M9")
+    # Straps run the die's height; shorter M9 stripes are left out.
+    for net in straps:
+        straps[net] = [strap for strap in straps[net] if strap[2] - strap[1] >= height / 2]
     for net, found in straps.items():
         if len(found) < 10:
             sys.exit("only %d M9 straps of %s found" % (len(found), net))

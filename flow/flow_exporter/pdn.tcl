@@ -22,10 +22,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 1.2 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M8 -width $top(m8_width) -spacing $top(m8_width) -pitch $top(mesh_pitch) \
+add_pdn_stripe -grid core -layer M8 -width $top(m8_width) -spacing $top(m8_width) -pitch $top(m8_pitch) \
     -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $top(m9_width) -spacing $top(m9_width) -pitch $top(mesh_pitch) \
-    -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $top(m9_width) -spacing $top(m9_spacing) -pitch $top(m9_pitch) \
+    -offset $top(m9_offset)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -19,13 +19,19 @@ set top(max_routing_layer) M7
 # Power grid
 set top(supply_layers) {M8 M9}
 set top(strap_pitch) 5.4
-# Each net's M8 and M9 straps every 10.8 um, M9 at 2.0 um (its widest).
-# With 1.6 um M9 and 1.2 um M8 every 21.6 um, and bumps fed from the west
-# edge, sign-off read 5.1% of drop at the east column's slices; M8 at
-# 1.5 um left the band's VSS stacks no room beside the M8 straps.
-set top(mesh_pitch) 10.8
+# M8 pairs in every second gap between the M6 pairs (each net every 10.8 um;
+# M8 at 1.5 um, or in every gap, left the band's stacks no room). M9 at
+# 1.7 um with each net every 5.4 um: from 1.0 um wide the LEF wants 1.0 um
+# between M9 straps, so 2.0 um straps at this pitch broke spacing. The M9
+# phase puts four straps of its net under every bump's 20 um pad. Each step
+# was judged on the drop: 5.1% at sign-off with 1.6 um M9 every 21.6 um and
+# a bump grid off centre; 3.2% at sign-off with 2.0 um M9 every 10.8 um.
+set top(m8_pitch) 10.8
 set top(m8_width) 1.2
-set top(m9_width) 2.0
+set top(m9_pitch) 5.4
+set top(m9_width) 1.7
+set top(m9_spacing) 1.0
+set top(m9_offset) 3.552
 
 # Placement
 set top(place_density) 0.60
@@ -69,9 +75,10 @@ set top(hold_margin) 15
 # global route to the extracted layout: their repair aims 12 ps further.
 set top(input_hold_margin) 12
 set top(input_hold_ports) {clk_core {rec?_valid rec?_data[*] rec?_meta[*]} clk_inj exp_ready}
-# Slew repair aims 20% under the limits: one slice input read 7% over its
-# limit at sign-off's extraction after a repair that met it on estimates.
-set top(slew_margin) 20
+# Slew repair aims 30% under the limits: on the M7 nets from the south row's
+# slices across the north row, sign-off's slews read about 1.28 times the
+# flow's (337 ps against 264 at the worst), so 20% left nine pins over.
+set top(slew_margin) 30
 
 # Global route
 # Capacity kept back per layer for the detailed router's vias and pin
