@@ -79,6 +79,11 @@ set top(input_hold_ports) {clk_core {rec?_valid rec?_data[*] rec?_meta[*]} clk_i
 # slices across the north row, sign-off's slews read about 1.28 times the
 # flow's (337 ps against 264 at the worst), so 20% left nine pins over.
 set top(slew_margin) 30
+# Post-route: slice inputs over this slew (ps) on the extracted wires get
+# their nets widened on M7, where they cross the north row, and routed again.
+# Sign-off read the worst such net at 356 ps where the flow read 262.
+set top(eco_slew) 215
+set top(eco_wide_layer) {M7 2}
 
 # Global route
 # Capacity kept back per layer for the detailed router's vias and pin
