@@ -21,3 +21,9 @@ Records
 * ``R06_final_build.rst``: both levels to GDS from the committed flow
 * ``R08_bench.rst``: bench, mutants and the latency measurement at two collectors
 * ``R07_first_signoff.rst``: the first whole sign-off runs, which did not finish
+* ``R09_clock_pins_and_chain_order.rst``: top clock pins on the north edge, chains reordered by clock leaf
+* ``R10_first_whole_signoff.rst``: first whole sign-off of the slice, failing on IR drop
+* ``R11_slice_signoff_and_flat_timing.rst``: slice signed off; first flat timing across both levels
+* ``R12_top_signoff.rst``: whole sign-off runs of the top, their misses and fixes
+* ``R13_top_grid_and_slews.rst``: third whole top run; the top's grid against the drop limit, and slews
+* ``R14_final.rst``: the top built and run whole on the final grid, with the own checks
