@@ -21,3 +21,12 @@ R09,1ace623,flow_exporter,final (GDS),+117.7,0,+4.0,,0,175862 (die),chains reord
 R10,d4985e4,export_slice,whole sign-off,+98.0,,+9.4,,0,16354 (die),SIGNOFF FAIL: 26 passed; ir 1.43% (VDD) and 1.34% (VSS) against 1% at the template SRAM and register files
 R11,8aca10e,export_slice,whole sign-off,+53.6,,+10.3,1,0,16354 (die),SIGNOFF PASS: 27 passed; ir 0.40% and 0.38% with M5 straps at 2.7 um; 45.5 mW
 R11,65ebab9,flow_exporter,final (GDS),+119.7,0,+6.3,,0,175862 (die),6646 hold buffers; flat timing between registers +48.4 / +33.1 ps (SS) and +434.3 / +10.4 ps (FF)
+R12,25c7250,both,final (GDS),+48.4 / +119.7,0,+10.4 / +6.3,411 over adjusted capacity (top),0,16354 / 175862 (die),rebuild from an empty build folder on a new machine in 5 minutes; same layouts as R11 (slice / top)
+R12,25c7250,export_slice,whole sign-off,+53.6,,+10.3,,0,16354 (die),SIGNOFF PASS: 27 passed (same slice layout as R11)
+R12,0cec615,flow_exporter,whole sign-off,+162.3,,+2.6,411 over adjusted capacity,0 (router),175862 (die),SIGNOFF FAIL: 18 passed; the scan_en tree's net names stopped 8 checks; slew 342.5 ps; drc M7.W.2 and M4.W.3
+R12,443e9aa,flow_exporter,whole sign-off,+134.6,,+7.6,57 over adjusted capacity,0 (router),175862 (die),SIGNOFF FAIL: 23 passed; gatesim (assertion arming); ir 5.13% / 5.03%; 12 slews; drc M4.W.3; levels (slice RTL changed)
+R12,4cddb78,export_slice,whole sign-off,+53.6,,+10.3,,0,16354 (die),SIGNOFF PASS: 27 passed (RTL of 1ed5639; netlist and layout unchanged)
+R13,6b197fc,flow_exporter,whole sign-off,+84.6,,+10.9,167 over adjusted capacity,0 (router),175862 (die),SIGNOFF FAIL: 25 passed; ir 3.20% / 3.15%; 9 slews over 320 ps; open drc M4.W.3 and goals
+R14,cd5b8fc,flow_exporter,whole sign-off (stopped in drc),,,,172 over adjusted capacity,0 (router),175862 (die),ir 1.71% / 1.70% passed; 2 slice inputs over 320 ps (356.3 ps)
+R14,c392f9d,flow_exporter,final (GDS),+86.1,0,+14.1,172 over adjusted capacity (none short of tracks),0,175862 (die),post-route step widened 3 nets; 5988 hold buffers
+R14,c392f9d,flow_exporter,whole sign-off,+91.2,,+4.2,,0,175862 (die),SIGNOFF OPEN: 27 passed; open drc (M4.W.3) and goals (latency): both tool rows in signoff/pending
