@@ -394,6 +394,8 @@ if {[info exists setting(scan_en_tree)]} {
     foreach entry $entries {
         attach [lindex $entry 0] $enable_net
     }
+    # The new buffers' supply pins join the grid's nets by its rules.
+    global_connect
     puts "scan_en tree rebuilt: [llength $old_cells] cells taken down, $tree_level levels built"
 }
 
