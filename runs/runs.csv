@@ -30,3 +30,5 @@ R13,6b197fc,flow_exporter,whole sign-off,+84.6,,+10.9,167 over adjusted capacity
 R14,cd5b8fc,flow_exporter,whole sign-off (stopped in drc),,,,172 over adjusted capacity,0 (router),175862 (die),ir 1.71% / 1.70% passed; 2 slice inputs over 320 ps (356.3 ps)
 R14,c392f9d,flow_exporter,final (GDS),+86.1,0,+14.1,172 over adjusted capacity (none short of tracks),0,175862 (die),post-route step widened 3 nets; 5988 hold buffers
 R14,c392f9d,flow_exporter,whole sign-off,+91.2,,+4.2,,0,175862 (die),SIGNOFF OPEN: 27 passed; open drc (M4.W.3) and goals (latency): both tool rows in signoff/pending
+R14,2ede73a,flow_exporter,final (GDS),+86.0,0,+14.6,118 over adjusted capacity (none short of tracks),0,175862 (die),scan_en tree buffers on the supplies at stitch; post-route step widened 7 nets; 5870 hold buffers
+R14,2ede73a,flow_exporter,whole sign-off,+91.1,,+12.9,,0,175862 (die),SIGNOFF OPEN: 27 passed; open drc (M4.W.3) and goals (latency): both tool rows in signoff/pending; drop 1.71% / 1.70%

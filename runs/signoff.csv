@@ -18,16 +18,16 @@ export_slice,wire_length_um,322381
 flow_exporter,bench_cycles,12071
 flow_exporter,bench_export_gbps,198.5
 flow_exporter,bench_record_to_export_ns,54.03
-flow_exporter,cell_area_um2,7633.75
+flow_exporter,cell_area_um2,7633.58
 flow_exporter,core_area_um2,100572
 flow_exporter,die_area_um2,175862
 flow_exporter,excepted_endpoints,164
 flow_exporter,exceptions,7
-flow_exporter,hold_slack_ns,0.004233
+flow_exporter,hold_slack_ns,0.012885
 flow_exporter,max_delays_ns,2.28
 flow_exporter,period_ns,1
-flow_exporter,power_mw,377.694
-flow_exporter,setup_slack_ns,0.091237
+flow_exporter,power_mw,377.706
+flow_exporter,setup_slack_ns,0.091098
 flow_exporter,synth_cells,27106
 flow_exporter,timed_endpoints,50202
-flow_exporter,wire_length_um,1.17416e+06
+flow_exporter,wire_length_um,1.17492e+06
