@@ -108,18 +108,21 @@ proc report_timing_summary {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Margins for slew and capacitance repair, at levels that set them: the
-# extracted wires come out slower than the routes' estimate.
-proc design_repair_options {} {
+# Repair after the tree and at global route: slews, setup, slews once more
+# (setup repair's new buffers can leave a long net in front of them; at the
+# top, from a south-row slice's output across the north row to the band),
+# then hold. Levels may aim slew repair slew_margin percent under the limits,
+# since the extracted wires come out slower than the routes' estimate.
+proc repair_stage {} {
     upvar #0 setting setting
-    set options {}
+    set design_options {}
     if {[info exists setting(slew_margin)]} {
-        lappend options -slew_margin $setting(slew_margin)
+        lappend design_options -slew_margin $setting(slew_margin)
     }
-    if {[info exists setting(cap_margin)]} {
-        lappend options -cap_margin $setting(cap_margin)
-    }
-    return $options
+    repair_design {*}$design_options
+    repair_timing -setup -setup_margin $setting(setup_margin)
+    repair_design {*}$design_options
+    repair_timing -hold -hold_margin $setting(hold_margin)
 }
 
 # Extra hold margin on input ports' paths, at levels that set it: at the top

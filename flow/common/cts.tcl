@@ -61,13 +61,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair
-repair_design {*}[design_repair_options]
-repair_timing -setup -setup_margin $setting(setup_margin)
-# Setup repair's new buffers can leave a long net in front of them (at the
-# top, from a south-row slice's output across the north row to the band), and
-# their slews are repaired once more, ahead of hold repair.
-repair_design {*}[design_repair_options]
-repair_timing -hold -hold_margin $setting(hold_margin)
+repair_stage
 detailed_placement
 check_placement
 

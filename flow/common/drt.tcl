@@ -10,8 +10,12 @@ leave_scan_enable_free
 set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_layer) \
     -clock $setting(clock_trunk_layers)
 pnr_hook drt
-detailed_route -bottom_routing_layer $setting(min_routing_layer) -top_routing_layer $setting(max_routing_layer) \
-    -output_drc $::env(OUT).drc.rpt -verbose 1
+proc route_detail {} {
+    upvar #0 setting setting
+    detailed_route -bottom_routing_layer $setting(min_routing_layer) -top_routing_layer $setting(max_routing_layer) \
+        -output_drc $::env(OUT).drc.rpt -verbose 1
+}
+route_detail
 
 # Post-route ECO, at levels that set eco_slew (ps)
 # A net into a hardened block's input that crosses another block can't be
@@ -41,7 +45,6 @@ proc block_input_slews {} {
 }
 
 proc reroute {nets} {
-    upvar #0 setting setting
     global_route -start_incremental
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
@@ -49,8 +52,7 @@ proc reroute {nets} {
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $setting(min_routing_layer) -top_routing_layer $setting(max_routing_layer) \
-        -output_drc $::env(OUT).drc.rpt -verbose 1
+    route_detail
 }
 
 if {[info exists setting(eco_slew)]} {

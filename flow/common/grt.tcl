@@ -34,13 +34,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design {*}[design_repair_options]
-repair_timing -setup -setup_margin $setting(setup_margin)
-# Setup repair's new buffers can leave a long net in front of them (at the
-# top, from a south-row slice's output across the north row to the band), and
-# their slews are repaired once more, ahead of hold repair.
-repair_design {*}[design_repair_options]
-repair_timing -hold -hold_margin $setting(hold_margin)
+repair_stage
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT).congestion.rpt
 check_placement
