@@ -32,3 +32,4 @@ R14,c392f9d,flow_exporter,final (GDS),+86.1,0,+14.1,172 over adjusted capacity (
 R14,c392f9d,flow_exporter,whole sign-off,+91.2,,+4.2,,0,175862 (die),SIGNOFF OPEN: 27 passed; open drc (M4.W.3) and goals (latency): both tool rows in signoff/pending
 R14,2ede73a,flow_exporter,final (GDS),+86.0,0,+14.6,118 over adjusted capacity (none short of tracks),0,175862 (die),scan_en tree buffers on the supplies at stitch; post-route step widened 7 nets; 5870 hold buffers
 R14,2ede73a,flow_exporter,whole sign-off,+91.1,,+12.9,,0,175862 (die),SIGNOFF OPEN: 27 passed; open drc (M4.W.3) and goals (latency): both tool rows in signoff/pending; drop 1.71% / 1.70%
+R14,cb782ab,both,final (GDS),+48.4 / +86.0,0,+10.4 / +14.6,118 over adjusted capacity (top),0,16354 / 175862 (die),build from an empty folder after the repair-sequence refactor: netlists DEFs parasitics and views byte for byte those of 2ede73a
