@@ -212,7 +212,7 @@ memory-m4-bad: build/flow_exporter/final/flow_exporter.gds
 # on the final layouts
 .PHONY: signoff own-checks
 own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad scan-shift-final \
-	memory-m4 memory-m4-bad
+	memory-m4 memory-m4-bad latency latency-bad
 
 signoff: all own-checks
 	signoff run signoff/export_slice.toml

@@ -44,3 +44,8 @@ name = "clk_inj"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.038]
+
+# Outline frozen with the RTL: 109.728 x 149.040 um, 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16354.0

@@ -58,7 +58,13 @@ output_ns = [0.0, 0.640]
 figure = "bench_export_gbps"
 min = 190.0
 
-# Uncontended record latency, acceptance to collector storage
+# Outline frozen with the RTL: 478.224 x 367.740 um, a 1.3:1 rectangle
 [[goal]]
-figure = "bench_record_latency_cycles"
-max = 10
+figure = "die_area_um2"
+max = 175863.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.29
+max = 1.31
