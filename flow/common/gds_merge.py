@@ -118,7 +118,12 @@ def main():
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(arguments.top).copy_tree(top)
-    output.write(arguments.out)
+
+    # Timestamps are written as zero, so that one layout always gives the
+    # same file and a rebuilt block's GDS compares equal to the one signed off.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    output.write(arguments.out, save_options)
     used = sum(1 for _ in output.each_cell())
     print(f"gds_merge: {arguments.out}: {used} cells, {len(filled)} filled from layouts")
 
