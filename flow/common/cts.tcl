@@ -53,7 +53,19 @@ leave_scan_enable_free
 tighten_input_hold
 
 # Port buffers
-# Every switching port gets a buffer of its own, which the repairs keep.
+# Every switching port gets a buffer of its own, which the repairs keep. The
+# rows kept for them at the floorplan are opened first.
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+        if {[string match PORT_ROW_* [$row getName]] && [[$row getBBox] yMin] == [$box yMin]
+            && [[$row getBBox] xMax] == [$box xMax]} {
+            odb::dbBlockage_destroy $blockage
+            puts "port rows opened"
+            break
+        }
+    }
+}
 buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement

@@ -333,9 +333,18 @@ if {[info exists setting(scan_en_tree)]} {
     foreach net $old_nets {
         odb::dbNet_destroy $net
     }
+    # The blocks' scan_en pins hang on the port's own net. At the top they
+    # lie on the slices' south edges, in the channel between the slice rows
+    # and beside the port, and a tree rooted in the band among the flops
+    # reached them only by long detours back south.
     set entries {}
+    set block_loads {}
     foreach iterm $loads {
-        lappend entries [list $iterm {*}[load_point $iterm]]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend block_loads $iterm
+        } else {
+            lappend entries [list $iterm {*}[load_point $iterm]]
+        }
     }
     set tree_level 0
     set fanout $leaf_fanout
@@ -393,6 +402,9 @@ if {[info exists setting(scan_en_tree)]} {
     }
     foreach entry $entries {
         attach [lindex $entry 0] $enable_net
+    }
+    foreach iterm $block_loads {
+        attach $iterm $enable_net
     }
     # The new buffers' supply pins join the grid's nets by its rules.
     global_connect

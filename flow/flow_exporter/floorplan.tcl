@@ -77,6 +77,43 @@ for {set index 0} {$index < 8} {incr index} {
 tapcell -distance $top(tap_distance) -tapcell_master $tap_master \
     -halo_width_x $top(slice_halo) -halo_width_y $top(slice_halo) -row_min_width $top(row_min_width)
 
+# Rows for the control ports' buffers
+# The column channels keep no rows, so a buffer for a port in the middle of
+# the south edge went to the nearest rows, in the channel between the slice
+# rows, 153 um up the channel. A short stack of rows at the foot of the
+# middle channel, each with its tap, holds those buffers beside their
+# ports. A blockage keeps placement's cells out of it until the port buffers
+# are inserted after the clock tree.
+set row_template [lindex [$block getRows] 0]
+set site_master [$row_template getSite]
+set site_width [$site_master getWidth]
+set row_height [$site_master getHeight]
+lassign [$row_template getOrigin] template_x template_y
+set template_orient [$row_template getOrient]
+set core_box [$block getCoreArea]
+set port_rows_left [expr {round(($m + $side + 2 * $slice_width + $channel_x + $top(slice_halo)) * $dbu)}]
+set port_rows_left [expr {[$core_box xMin] + int(ceil(double($port_rows_left - [$core_box xMin]) / $site_width)) * $site_width}]
+set port_rows_right [expr {round(($m + $side + 2 * $slice_width + 2 * $channel_x - $top(slice_halo)) * $dbu)}]
+set port_rows_sites [expr {($port_rows_right - $port_rows_left) / $site_width}]
+set port_rows_right [expr {$port_rows_left + $port_rows_sites * $site_width}]
+set tap_master_cell [[ord::get_db] findMaster $tap_master]
+for {set row 0} {$row < $top(port_rows)} {incr row} {
+    set y [expr {[$core_box yMin] + $row * $row_height}]
+    set same_phase [expr {(($y - $template_y) / $row_height) % 2 == 0}]
+    set orient [expr {$same_phase ? $template_orient : ($template_orient eq "R0" ? "MX" : "R0")}]
+    odb::dbRow_create $block PORT_ROW_$row $site_master $port_rows_left $y $orient HORIZONTAL \
+        $port_rows_sites $site_width
+    set tap [odb::dbInst_create $block $tap_master_cell PORT_TAP_$row]
+    $tap setOrient $orient
+    $tap setLocation $port_rows_left $y
+    $tap setPlacementStatus LOCKED
+}
+set port_rows_top [expr {[$core_box yMin] + $top(port_rows) * $row_height}]
+odb::dbBlockage_create $block [expr {$port_rows_left + [$tap_master_cell getWidth]}] [$core_box yMin] \
+    $port_rows_right $port_rows_top
+puts [format "port rows: %d rows of %d sites at x %.3f to %.3f um" $top(port_rows) $port_rows_sites \
+    [expr {double($port_rows_left) / $dbu}] [expr {double($port_rows_right) / $dbu}]]
+
 # North pins
 # The flow cache's and the injection port's order, west to east, bit 0 first.
 set north_pins {}

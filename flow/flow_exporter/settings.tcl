@@ -11,6 +11,8 @@ set top(row_min_width) 14.0
 set top(pin_layer) M5
 set top(clock_pin_layer) M7
 set top(clock_pin_gap) 6.0
+# Rows at the foot of the middle channel for the control ports' buffers
+set top(port_rows) 8
 
 # Routing
 set top(min_routing_layer) M2
