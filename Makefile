@@ -64,6 +64,14 @@ cells-placed-$(1): build/$(1)/pnr/5_stitch.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call placed_report_rules,$(level))))
 
+# Cell-list report of each netlist after the post-route ECO stage
+define eco_report_rules
+.PHONY: cells-eco-$(1)
+cells-eco-$(1): build/$(1)/pnr/8_1_eco.v
+	tclsh scripts/cell_report.tcl -out build/$(1)/pnr/eco_cells.txt $$<
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_report_rules,$(level))))
+
 # Cell-list report of each final netlist (fill, decaps, hold buffers)
 define final_report_rules
 .PHONY: cells-final-$(1)
@@ -164,6 +172,14 @@ equiv-placed: $(SLICE_PLACED) $(TOP_PLACED)
 	$(MAKE) equiv-flow_exporter EQUIV_NETLIST_flow_exporter=build/flow_exporter/pnr/5_stitch.v \
 		EQUIV_RUN_flow_exporter=placed EQUIV_SCAN_flow_exporter=1
 
+# Equivalence of the netlists after the post-route ECO stage, scan held off
+.PHONY: equiv-eco
+equiv-eco: build/export_slice/pnr/8_1_eco.v build/flow_exporter/pnr/8_1_eco.v
+	$(MAKE) equiv-export_slice EQUIV_NETLIST_export_slice=build/export_slice/pnr/8_1_eco.v \
+		EQUIV_RUN_export_slice=eco EQUIV_SCAN_export_slice=1
+	$(MAKE) equiv-flow_exporter EQUIV_NETLIST_flow_exporter=build/flow_exporter/pnr/8_1_eco.v \
+		EQUIV_RUN_flow_exporter=eco EQUIV_SCAN_flow_exporter=1
+
 # The README's test command, run by CI
 .PHONY: test
 test: celllist celllist-bad function \
@@ -212,7 +228,7 @@ memory-m4-bad: build/flow_exporter/final/flow_exporter.gds
 # on the final layouts
 .PHONY: signoff own-checks
 own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad scan-shift-final \
-	memory-m4 memory-m4-bad latency latency-bad
+	memory-m4 memory-m4-bad latency latency-bad cells-eco-export_slice cells-eco-flow_exporter equiv-eco
 
 signoff: all own-checks
 	signoff run signoff/export_slice.toml

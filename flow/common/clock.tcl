@@ -139,3 +139,22 @@ proc tighten_input_hold {} {
             [get_ports $pattern]
     }
 }
+
+# Detailed routing within the level's layers, also after an ECO's changes
+proc route_detail {} {
+    upvar #0 setting setting
+    detailed_route -bottom_routing_layer $setting(min_routing_layer) -top_routing_layer $setting(max_routing_layer) \
+        -output_drc $::env(OUT).drc.rpt -verbose 1
+}
+
+# Parasitics of the routed level from its DEF
+# The router's own extractor splits long wires finely and spreads their
+# coupling along them; the sign-off's extractor keeps a straight wire as one
+# resistor with its coupling at the far end, and read the slews into the
+# slices 1.4 to 1.7 times higher. The stages after routing take their
+# parasitics from that extractor, in OpenROAD, so that they judge what
+# sign-off will see.
+proc extract_routed {def spef} {
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -exit flow/common/extract.tcl >& $spef.log
+    read_spef $spef
+}

@@ -34,12 +34,9 @@ write_def $::env(OUT).def
 write_verilog $::env(OUT).v
 
 # Timing on extracted parasitics
-# Extraction comes after the database is written, because it drops the
-# router's patches. The constraints are read again on the extracted wires,
-# as the sign-off reads them.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(OUT).spef
-read_spef $::env(OUT).spef
+# The final DEF is extracted as the sign-off extracts it, and the
+# constraints are read again on the extracted wires.
+extract_routed $::env(OUT).def $::env(OUT).spef
 read_sdc constraints/$level.func.sdc
 report_timing_summary
 report_clock_skew -digits 1

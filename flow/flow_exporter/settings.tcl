@@ -77,14 +77,17 @@ set top(hold_margin) 15
 # global route to the extracted layout: their repair aims 12 ps further.
 set top(input_hold_margin) 12
 set top(input_hold_ports) {clk_core {rec?_valid rec?_data[*] rec?_meta[*]} clk_inj exp_ready}
-# Slew repair aims 30% under the limits: on the M7 nets from the south row's
-# slices across the north row, sign-off's slews read about 1.28 times the
-# flow's (337 ps against 264 at the worst), so 20% left nine pins over.
+# Slew repair aims 30% under the limits. Before detailed routing the
+# estimates of the long M7 nets into the slices are off by 0.4 to 3 times in
+# either direction, and band nets repaired to 224 ps read up to 274 ps once
+# extracted, so a smaller margin leaves no room.
 set top(slew_margin) 30
 # Post-route: slice inputs over this slew (ps) on the extracted wires get
-# their nets widened on M7, where they cross the north row, and routed again.
-# Sign-off read the worst such net at 356 ps where the flow read 262.
-set top(eco_slew) 215
+# their nets widened on M7, where they cross the north row, and routed again,
+# for at most this many rounds. The extraction is the sign-off's, within 1%
+# of its figures, so the threshold stays 10% under the views' 320 ps limit.
+set top(eco_slew) 288
+set top(eco_rounds) 4
 set top(eco_wide_layer) {M7 2}
 
 # Global route
