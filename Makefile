@@ -76,7 +76,10 @@ $(foreach level,$(LEVELS),$(eval $(call final_report_rules,$(level))))
 SLICE_PLACED := build/export_slice/pnr/5_stitch.def
 TOP_PLACED := build/flow_exporter/pnr/5_stitch.def
 
-.PHONY: check-floorplan-export_slice check-floorplan-flow_exporter check-floorplan-bad
+# The stitch stage writes the DEF right after its database.
+$(SLICE_PLACED) $(TOP_PLACED): %.def: %.odb ;
+
+.PHONY: check-floorplan-export_slice check-floorplan-flow_exporter
 check-floorplan-export_slice: $(SLICE_PLACED)
 	CHECK_LEVEL=export_slice CHECK_DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl \
 		> build/export_slice/pnr/check_floorplan.log 2>&1 || { grep -E 'FAIL|rror' build/export_slice/pnr/check_floorplan.log; exit 1; }
@@ -87,16 +90,26 @@ check-floorplan-flow_exporter: $(TOP_PLACED) $(SLICE_LEF)
 		> build/flow_exporter/pnr/check_floorplan.log 2>&1 || { grep -E 'FAIL|rror' build/flow_exporter/pnr/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)' build/flow_exporter/pnr/check_floorplan.log
 
-# The check must reject the placed top with two record pins swapped.
-check-floorplan-bad: $(TOP_PLACED) $(SLICE_LEF)
-	mkdir -p build/cases
-	CASE_DEF=$(TOP_PLACED) CASE_LEF=$(SLICE_LEF) CASE_OUT=build/cases/pins_swapped.def \
-		openroad -no_splash -exit tests/cases/floorplan_pins_swapped.tcl > build/cases/pins_swapped.log 2>&1
-	if CHECK_LEVEL=flow_exporter CHECK_DEF=build/cases/pins_swapped.def CHECK_LEF=$(SLICE_LEF) \
-		openroad -no_splash -exit scripts/check_floorplan.tcl > build/cases/pins_swapped_check.log 2>&1; then \
-		echo "floorplan check passed a top with swapped pins"; exit 1; fi
-	grep -q 'FAIL pin_order' build/cases/pins_swapped_check.log
-	echo "floorplan check rejects the swapped pins as expected"
+# Bad cases: the check must reject each placed level with two pins swapped,
+# the slice on the sides of its pins and the top on the order of its record
+# pins.
+# $(call floorplan_bad,LEVEL,DEF,LEF,PINS,EXPECTED)
+floorplan_bad = mkdir -p build/cases && \
+	CASE_DEF=$(2) CASE_LEF=$(3) CASE_PINS='$(4)' CASE_LAYER=M5 CASE_OUT=build/cases/pins_swapped_$(1).def \
+		openroad -no_splash -exit tests/cases/floorplan_pins_swapped.tcl > build/cases/pins_swapped_$(1).log 2>&1 \
+		|| { cat build/cases/pins_swapped_$(1).log; exit 1; }; \
+	if CHECK_LEVEL=$(1) CHECK_DEF=build/cases/pins_swapped_$(1).def CHECK_LEF=$(3) \
+		openroad -no_splash -exit scripts/check_floorplan.tcl > build/cases/pins_swapped_$(1)_check.log 2>&1; then \
+		echo "floorplan check passed $(1) with $(4) swapped"; exit 1; fi; \
+	grep -E '$(5)' build/cases/pins_swapped_$(1)_check.log && \
+	echo "floorplan check rejects $(1) with $(4) swapped as expected"
+
+.PHONY: check-floorplan-bad check-floorplan-bad-flow_exporter
+check-floorplan-bad: $(SLICE_PLACED)
+	$(call floorplan_bad,export_slice,$<,,rec_data[0] queue_data[0],^FAIL pin_sides: .*outside its stretch)
+
+check-floorplan-bad-flow_exporter: $(TOP_PLACED) $(SLICE_LEF)
+	$(call floorplan_bad,flow_exporter,$<,$(SLICE_LEF),rec0_data[3] rec0_data[4],^FAIL pin_order)
 
 # Layout pictures, in um a pixel
 IMAGE_RES_export_slice := 0.2
@@ -141,35 +154,49 @@ build/flow_exporter/final/flow_exporter.gds: build/flow_exporter/final/flow_expo
 gds-export_slice: build/export_slice/final/export_slice.gds
 gds-flow_exporter: build/flow_exporter/final/flow_exporter.gds
 
-# Early sign-off: constraints and taps of each placed level
+# Early sign-off: constraints of each level, and the slice's taps
 SIGNOFF_JOBS ?= 8
 
 .PHONY: early-export_slice early-flow_exporter
 early-export_slice: $(SLICE_PLACED)
 	signoff run signoff/export_slice.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early-export_slice
 
-early-flow_exporter: $(TOP_PLACED) views-export_slice
+# The top before placement, on its synthesized netlist, with the slice as a
+# black box of its RTL's ports
+early-flow_exporter: build/flow_exporter/synth/flow_exporter.v
 	signoff run signoff/flow_exporter.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early-flow_exporter
 
 # Function: the bench on the RTL, its mutants and coverage
 .PHONY: function
 function:
-	signoff run signoff/flow_exporter.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/flow_exporter.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Placed-netlist equivalence, scan held off
-.PHONY: equiv-placed
-equiv-placed: $(SLICE_PLACED) $(TOP_PLACED)
-	$(MAKE) equiv-export_slice EQUIV_NETLIST_export_slice=build/export_slice/pnr/5_stitch.v \
-		EQUIV_RUN_export_slice=placed EQUIV_SCAN_export_slice=1
-	$(MAKE) equiv-flow_exporter EQUIV_NETLIST_flow_exporter=build/flow_exporter/pnr/5_stitch.v \
-		EQUIV_RUN_flow_exporter=placed EQUIV_SCAN_flow_exporter=1
+.PHONY: equiv-placed equiv-placed-export_slice equiv-placed-flow_exporter
+equiv-placed: equiv-placed-export_slice equiv-placed-flow_exporter
+
+equiv-placed-export_slice: build/export_slice/pnr/5_stitch.v
+	$(MAKE) equiv-export_slice EQUIV_NETLIST_export_slice=$< EQUIV_RUN_export_slice=placed EQUIV_SCAN_export_slice=1
+
+equiv-placed-flow_exporter: build/flow_exporter/pnr/5_stitch.v
+	$(MAKE) equiv-flow_exporter EQUIV_NETLIST_flow_exporter=$< EQUIV_RUN_flow_exporter=placed EQUIV_SCAN_flow_exporter=1
 
 # The README's test command, run by CI
-.PHONY: test
-test: celllist celllist-bad function \
-	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice scan-shift-export_slice scan-shift-bad \
-	cells-flow_exporter cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad scan-shift-flow_exporter \
-	reset-x reset-x-bad latency latency-bad equiv-placed equiv-bad early-export_slice early-flow_exporter
+# The slice through global placement, the top's synthesis and their checks
+# run two jobs at a time at four threads each. Both are built first, so that
+# the two early sign-off runs, the longest of these jobs, start together.
+# The bench with its mutants and coverage then runs alone on eight threads,
+# since it takes the longest and spreads well over its jobs.
+TEST_JOBS ?= 2
+.PHONY: test test-checks
+test:
+	$(MAKE) -j $(TEST_JOBS) $(SLICE_PLACED) build/flow_exporter/synth/flow_exporter.v
+	$(MAKE) -j $(TEST_JOBS) test-checks SIGNOFF_JOBS=4
+	$(MAKE) function SIGNOFF_JOBS=8
+
+test-checks: early-export_slice early-flow_exporter equiv-bad equiv-placed-export_slice celllist celllist-bad \
+	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice check-floorplan-bad \
+	scan-shift-export_slice scan-shift-bad cells-flow_exporter reset-x reset-x-bad latency latency-bad
 
 # Supply feed points of the top's bumps
 # The committed list must match the routed layout's M9 straps.
@@ -212,7 +239,8 @@ memory-m4-bad: build/flow_exporter/final/flow_exporter.gds
 # on the final layouts
 .PHONY: signoff own-checks
 own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad scan-shift-final \
-	memory-m4 memory-m4-bad latency latency-bad
+	memory-m4 memory-m4-bad latency latency-bad cells-placed-flow_exporter check-place-flow_exporter \
+	check-floorplan-flow_exporter check-floorplan-bad-flow_exporter scan-shift-flow_exporter equiv-placed-flow_exporter
 
 signoff: all own-checks
 	signoff run signoff/export_slice.toml
