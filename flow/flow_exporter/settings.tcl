@@ -41,6 +41,12 @@ set top(place_density) 0.60
 # the horizontal layers' capacity at global route.
 set top(place_routability) 1
 set top(tap_distance) 25
+# The distributor's registers of each slice are placed over that slice's
+# column, within this reach (um) of its sides, in the band's lowest strip of
+# this depth (um).
+set top(column_registers) {^u_distributor\.g_slice\\?\[([0-9])\\?\]\.}
+set top(column_reach) 5.0
+set top(column_depth) 24.0
 
 # Scan
 # The top's own chains by clock. Port bits 0 to 71 are the slices' chains,
