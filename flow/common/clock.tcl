@@ -125,21 +125,6 @@ proc repair_stage {} {
     repair_timing -hold -hold_margin $setting(hold_margin)
 }
 
-# Extra hold margin on input ports' paths, at levels that set it: at the top
-# the record inputs' hold fell by up to 16 ps from global route to the
-# extracted layout, against a few ps on paths between registers. Their
-# minimum input delay is taken that much below the constraints' for repair.
-proc tighten_input_hold {} {
-    upvar #0 setting setting
-    if {![info exists setting(input_hold_margin)]} {
-        return
-    }
-    foreach {clock pattern} $setting(input_hold_ports) {
-        set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$setting(input_hold_margin)}] \
-            [get_ports $pattern]
-    }
-}
-
 # Detailed routing within the level's layers, also after an ECO's changes
 proc route_detail {} {
     upvar #0 setting setting

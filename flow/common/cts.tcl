@@ -37,6 +37,26 @@ foreach entry $memory_clocks {
     lassign $entry iterm clock
     hang_on_tree $iterm $clock $setting(clock_memory_buffer) $setting(clock_memory_depth)
 }
+
+# Early clock gates, at levels that name them
+# Each gate takes its clock from the tree net that feeds its own leaf
+# buffer, one buffer level higher.
+if {[info exists setting(clock_early_gates)]} {
+    foreach inst [$block getInsts] {
+        if {![string match $setting(clock_early_gates) [$inst getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set leaf [[net_driver [$clock_pin getNet]] getInst]
+        if {![regexp {^BUF} [[$leaf getMaster] getName]]} {
+            error "[$inst getName] is not fed by a tree buffer"
+        }
+        set feed [[$leaf findITerm A] getNet]
+        puts "early gate: [$inst getName] from [[$clock_pin getNet] getName] to [$feed getName]"
+        $clock_pin disconnect
+        $clock_pin connect $feed
+    }
+}
 detailed_placement
 source flow/common/scan_order.tcl
 estimate_parasitics -placement
@@ -50,7 +70,6 @@ report_clock_skew -digits 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 leave_scan_enable_free
-tighten_input_hold
 
 # Port buffers
 # Every switching port gets a buffer of its own, which the repairs keep. The
@@ -66,7 +85,11 @@ foreach blockage [$block getBlockages] {
         }
     }
 }
-buffer_ports -inputs -outputs
+set port_buffer_options {}
+if {[info exists setting(port_buffer)]} {
+    lappend port_buffer_options -buffer_cell $setting(port_buffer)
+}
+buffer_ports -inputs -outputs {*}$port_buffer_options
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

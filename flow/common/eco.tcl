@@ -12,10 +12,19 @@ set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_laye
     -clock $setting(clock_trunk_layers)
 pnr_hook eco
 
-# Slew at every hardened block's input pin, on parasitics extracted now
-proc block_input_slews {} {
+# Parasitics extracted now, and the constraints read again on them, so that
+# each port budget counts from the mean arrival on these wires
+proc extract_eco {} {
+    upvar #0 level level
     write_def $::env(OUT).extract.def
     extract_routed $::env(OUT).extract.def $::env(OUT).spef
+    read_sdc constraints/$level.func.sdc
+    leave_scan_enable_free
+}
+
+# Slew at every hardened block's input pin, on parasitics extracted now
+proc block_input_slews {} {
+    extract_eco
     set slews [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -90,6 +99,58 @@ if {[info exists setting(eco_slew)]} {
     }
     puts "eco: [dict size $widened] nets widened, [dict size $reverted] reverted"
 }
+
+# Hold repair on the extracted wires, at levels that set eco_hold_margin
+# Only the new buffers are placed: every other cell is locked around the
+# legalization. The nets whose pins changed are routed again.
+if {[info exists setting(eco_hold_margin)]} {
+    extract_eco
+    set hold_before [sta::worst_slack -min]
+    puts "eco: worst hold [format %.1f $hold_before] ps before hold repair"
+    if {$hold_before < $setting(eco_hold_margin)} {
+        set masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $setting(eco_hold_margin)
+        set changed_insts {}
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+                lappend changed_insts $inst
+            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set changed_nets [dict create]
+        foreach inst $changed_insts {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set changed_nets [$net getName] $net
+                }
+            }
+        }
+        foreach net [dict values $changed_nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        route_detail
+        puts "eco: hold repair changed [llength $changed_insts] cells and [dict size $changed_nets] nets"
+        extract_eco
+        puts "eco: worst hold [format %.1f [sta::worst_slack -min]] ps after hold repair"
+    }
+}
+report_timing_summary
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def

@@ -6,7 +6,6 @@ source flow/common/clock.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 leave_scan_enable_free
-tighten_input_hold
 
 set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_layer) \
     -clock $setting(clock_trunk_layers)
@@ -30,7 +29,13 @@ if {$antennas > 0} {
 }
 
 # Repair on the routes
+# The constraints are read again on the routes' parasitics: each port budget
+# counts from the register whose clock arrives nearest the mean, and that
+# register, chosen on wires without parasitics, arrived up to 16 ps late,
+# which hid as much of the record inputs' hold.
 estimate_parasitics -global_routing
+read_sdc constraints/$level.func.sdc
+leave_scan_enable_free
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental

@@ -73,16 +73,23 @@ set top(clock_cluster_size) 24
 set top(clock_cluster_diameter) 20
 set top(clock_skew) 30
 set top(memories_on_register_tree) {}
+# The record inputs need most of the top's hold buffers: their minimum input
+# delay is 0 and the derates on both clock paths take some 24 ps at FF. The
+# ingress entry gates are fed one buffer level higher, which puts the record
+# registers about 12 ps ahead of the mean arrival (the port skew allows 50).
+set top(clock_early_gates) {u_ingress_*.g_entry*.u_gate.u_icg}
+
+# Port buffers
+# Left to choose, the port buffers came out as SLVT BUFx3, the fastest buffer
+# of the list, in front of record inputs that need some 50 ps more delay for
+# hold. The slowest buffer of the list takes their place.
+set top(port_buffer) BUFx2_ASAP7_75t_R
 
 # Timing repair, ps
-# Hold at the record inputs fell by about 7 ps from global route to the
-# extracted layout, so the top aims further than the slice.
+# Hold on the extracted layout came out up to 3 ps under the target of the
+# repair at global route, so the top aims 16 ps for 13 ps at the end.
 set top(setup_margin) 5
-set top(hold_margin) 15
-# The record inputs' hold fell by up to 16 ps more than other paths' from
-# global route to the extracted layout: their repair aims 12 ps further.
-set top(input_hold_margin) 12
-set top(input_hold_ports) {clk_core {rec?_valid rec?_data[*] rec?_meta[*]} clk_inj exp_ready}
+set top(hold_margin) 16
 # Slew repair aims 30% under the limits. Before detailed routing the
 # estimates of the long M7 nets into the slices are off by 0.4 to 3 times in
 # either direction, and band nets repaired to 224 ps read up to 274 ps once
@@ -95,6 +102,11 @@ set top(slew_margin) 30
 set top(eco_slew) 288
 set top(eco_rounds) 4
 set top(eco_wide_layer) {M7 2}
+# Post-route hold repair only where a path falls under this (ps) on the
+# extracted wires. The repair there buffers far more than the one endpoint
+# it starts from (1,296 buffers for one shift path 0.01 ps under 12 ps), so
+# it stands as a guard, not as the means to the target.
+set top(eco_hold_margin) 5
 
 # Global route
 # Capacity kept back per layer for the detailed router's vias and pin
