@@ -259,6 +259,8 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
 	scan-shift-flow_exporter equiv-placed-flow_exporter
 
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
+SIGNOFF_OPTIONS ?=
 signoff: all own-checks
-	signoff run signoff/export_slice.toml
-	signoff run signoff/flow_exporter.toml
+	signoff run signoff/export_slice.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/flow_exporter.toml $(SIGNOFF_OPTIONS)
