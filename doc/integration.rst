@@ -53,10 +53,19 @@ Port budgets count from the mean clock arrival at the macro's registers, so
 the chip's tree should deliver its own launch and capture clocks with the
 same insertion delay as the macro's pin arrival plus that mean.
 
+The record inputs are held for a minimum input delay of 0 ps, as the
+specification sets it, so the macro makes up all of their hold itself: at
+FF each bit needs about 49 ps of data delay from its pin, and most of the
+macro's 5,232 hold buffers stand in front of the ingress registers (run
+R17). The ingress registers are clocked about 12 ps ahead of the mean for
+the same reason. If the flow cache can guarantee a minimum delay (its
+register's clock-to-output and the wire to the macro), each 10 ps of it
+would let about 800 of those buffers go in a later build.
+
 Power
 -----
 
-The macro's supplies are VDD and VSS on M9 straps 2.0 um wide, each net
+The macro's supplies are VDD and VSS on M9 straps 1.7 um wide, each net
 every 5.4 um, the two nets alternating 2.7 um apart. The chip feeds them from
 micro-bumps on a 43.2 um square grid, VDD and VSS alternating like a
 checkerboard, so each net has a bump every 61 um along the diagonals. The

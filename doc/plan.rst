@@ -387,6 +387,14 @@ hold check, several hold buffers on every record input bit. Slices 0 to 3 form t
 to 7 the south row, column by slice number modulo 4, which is how the
 distributor and the arbiter number their band stages.
 
+Each slice's steer and flight registers are placed in the band's lowest
+24 um over that slice's column, so that the four streams are the only
+wires that run the band's length. Left to the placer, the registers of
+four slices met in the band's middle and its horizontal layers ran over
+capacity there (run R18). The column channels hold no rows, except eight
+short rows at the foot of the middle one, beside the south control ports,
+which hold the buffers of the resets, ``scan_en`` and the top's scan ports.
+
 RTL freeze
 ----------
 

@@ -27,3 +27,11 @@ Records
 * ``R12_top_signoff.rst``: whole sign-off runs of the top, their misses and fixes
 * ``R13_top_grid_and_slews.rst``: third whole top run; the top's grid against the drop limit, and slews
 * ``R14_final.rst``: the top built and run whole on the final grid, with the own checks
+* ``R15_slew_correlation.rst``: slews into the slices, the flow's extraction against the sign-off's
+* ``R16_eco_stage.rst``: the post-route ECO as a stage of its own, with its cell report and equivalence
+* ``R17_hold_buffers.rst``: the top's hold buffers by class, the record inputs' budget, and the fixes
+* ``R18_global_route.rst``: the band's congestion at global route and the column regions
+* ``R19_scan_en.rst``: port buffers beside the south ports and the scan_en tree
+* ``R20_repeatable_gds.rst``: GDS written without dates
+* ``R21_ci_time.rst``: CI cut to the slice's placement and the top's synthesis
+* ``R22_closure.rst``: both levels built from a clean checkout and signed off whole

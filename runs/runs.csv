@@ -33,3 +33,13 @@ R14,c392f9d,flow_exporter,whole sign-off,+91.2,,+4.2,,0,175862 (die),SIGNOFF OPE
 R14,2ede73a,flow_exporter,final (GDS),+86.0,0,+14.6,118 over adjusted capacity (none short of tracks),0,175862 (die),scan_en tree buffers on the supplies at stitch; post-route step widened 7 nets; 5870 hold buffers
 R14,2ede73a,flow_exporter,whole sign-off,+91.1,,+12.9,,0,175862 (die),SIGNOFF OPEN: 27 passed; open drc (M4.W.3) and goals (latency): both tool rows in signoff/pending; drop 1.71% / 1.70%
 R14,cb782ab,both,final (GDS),+48.4 / +86.0,0,+10.4 / +14.6,118 over adjusted capacity (top),0,16354 / 175862 (die),build from an empty folder after the repair-sequence refactor: netlists DEFs parasitics and views byte for byte those of 2ede73a
+R19,ade951f,flow_exporter,final (GDS),+92.8,0,+14.3,140 over adjusted capacity,0,175862 (die),port rows at the foot of the middle channel and slices' scan_en on the port's net: port buffer at its port; deepest scan_en path 14 cells (21 in R14)
+R15,2501556,flow_exporter,final (GDS),+62.5,0,+12.1,154 over adjusted capacity,0,175862 (die),ECO stage on the sign-off's extraction: at 215 ps it widened 127 nets (development build); at 288 ps none
+R17,2501556 + settings,flow_exporter,final (GDS),+78.4,0,+10.6,132 over adjusted capacity,0,175862 (die),development build: early ingress gates and no extra record margin; post-route hold repair to 15 ps inserted 1955 cells on constraints read before extraction; 4750 hold buffers
+R17,2501556 + settings,flow_exporter,eco,,,+15.9,182 over adjusted capacity,0,175862 (die),development build: constraints read again at global route and after extraction; post-route hold repair to 13 ps inserted 852 buffers; 5945 hold buffers
+R17,2501556 + settings,flow_exporter,final (GDS),+125.3,0,+16.4,202 over adjusted capacity,0,175862 (die),development build: RVT BUFx2 port buffers; post-route hold repair to 13 ps; 5928 hold buffers
+R18,69537b8 + settings,flow_exporter,final (GDS),+153.1,0,+15.5,67 over adjusted capacity,0,175862 (die),development build: column regions for the distributor's registers; post-route hold repair to 12-13 ps inserted 1296-1594 buffers for one endpoint; 6733 hold buffers
+R15,a8c71c3 + settings,flow_exporter,global route,,,,failed: 6 edges short of tracks (GRT-0116),,175862 (die),development build: slew margin 25% instead of 30%; left out
+R22,ed22bbf,both,final (GDS),+53.7 / +118.2,0,+10.4 / +14.0,4 over adjusted capacity and 2 over real tracks (top),0,16354 / 175862 (die),clean checkout; make signoff; 5232 hold buffers at the top and 1471 in the slice; ECO changed nothing
+R22,ed22bbf,export_slice,whole sign-off,+54.1,,+10.4,,0,16354 (die),SIGNOFF PASS: 28 passed; drop 0.398% / 0.381%; power 45.5 mW
+R22,ed22bbf,flow_exporter,whole sign-off,+115.3,,+14.0,,0,175862 (die),SIGNOFF OPEN: 28 passed; open drc (M4.W.3: 2751 markers; tool row in signoff/pending); goals 4 of 4; drop 1.71% / 1.70%; power 378.4 mW

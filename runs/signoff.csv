@@ -2,32 +2,33 @@ name,figure,value
 export_slice,bench_cycles,12071
 export_slice,bench_export_gbps,198.5
 export_slice,bench_record_to_export_ns,54.03
-export_slice,cell_area_um2,5876.51
+export_slice,cell_area_um2,5872.59
 export_slice,core_area_um2,15254.6
 export_slice,die_area_um2,16353.9
 export_slice,excepted_endpoints,186
 export_slice,exceptions,8
-export_slice,hold_slack_ns,0.010311
+export_slice,hold_slack_ns,0.010415
 export_slice,max_delays_ns,6
 export_slice,period_ns,1
-export_slice,power_mw,45.4673
-export_slice,setup_slack_ns,0.053634
+export_slice,power_mw,45.4667
+export_slice,setup_slack_ns,0.054065
 export_slice,synth_cells,29661
 export_slice,timed_endpoints,36640
-export_slice,wire_length_um,322381
+export_slice,wire_length_um,322386
 flow_exporter,bench_cycles,12071
 flow_exporter,bench_export_gbps,198.5
 flow_exporter,bench_record_to_export_ns,54.03
-flow_exporter,cell_area_um2,7633.58
-flow_exporter,core_area_um2,100572
+flow_exporter,cell_area_um2,7778.55
+flow_exporter,core_area_um2,172226
 flow_exporter,die_area_um2,175862
+flow_exporter,die_aspect,1.30044
 flow_exporter,excepted_endpoints,164
 flow_exporter,exceptions,7
-flow_exporter,hold_slack_ns,0.012885
+flow_exporter,hold_slack_ns,0.014004
 flow_exporter,max_delays_ns,2.28
 flow_exporter,period_ns,1
-flow_exporter,power_mw,377.706
-flow_exporter,setup_slack_ns,0.091098
+flow_exporter,power_mw,378.394
+flow_exporter,setup_slack_ns,0.115341
 flow_exporter,synth_cells,27106
 flow_exporter,timed_endpoints,50202
-flow_exporter,wire_length_um,1.17492e+06
+flow_exporter,wire_length_um,1.35433e+06
