@@ -47,13 +47,21 @@ Port                Dir   Width Clock     Function
 ``scan_out``        out   78              scan chain outputs (shift mode only)
 =================== ===== ===== ========= ==========================================
 
-A word moves on a record stream in a cycle where ``rec<n>_valid`` and
-``rec<n>_ready`` are both high at the rising edge of ``clk_core``; the word
-is then accepted. ``rec<n>_ready`` does not depend on ``rec<n>_valid`` in
-the same cycle. The export bus moves a word in a cycle where ``exp_valid``
-and ``exp_ready`` are both high. Once ``exp_valid`` is high it stays high,
-with ``exp_data``, ``exp_sop``, ``exp_eop`` and ``exp_empty`` unchanged,
-until the word moves. ``exp_empty`` is 0 on every word but the last of a
+A word moves on a record stream at a rising edge of ``clk_core`` at which
+``rec<n>_valid`` and ``rec<n>_ready`` are both high; the word is then
+accepted at that edge. Each stream has a two-entry skid buffer behind its
+pins, and ``rec<n>_ready`` is low after an edge exactly when both entries
+are occupied after that edge. It does not depend on ``rec<n>_valid`` in the
+same cycle. A stream's words leave its skid buffer in order, so a word waits
+behind the stream's earlier word even when the two go to different slices.
+
+The export bus moves a word at a rising edge of ``clk_inj`` at which
+``exp_valid`` and ``exp_ready`` are both high. Once ``exp_valid`` is high it
+stays high, with ``exp_data``, ``exp_sop``, ``exp_eop`` and ``exp_empty``
+unchanged, until the word moves. The one exception is an inject reset, which
+takes ``exp_valid`` low whatever ``exp_ready`` is (see Resets).
+``exp_valid`` does not depend on ``exp_ready`` and can rise while
+``exp_ready`` is low. ``exp_empty`` is 0 on every word but the last of a
 message.
 
 Scan chain *s*\*9+*k* (bits 0 to 71) is chain *k* of slice *s*: chains 0 to 7
@@ -71,22 +79,52 @@ Bits        Field
 ``2:0``     collector within the slice
 ``10:6``    template number (0 to 31)
 ``12:11``   kind: 0 record, 1 configuration, 2 and 3 undefined
-``15:13``   opcode of a configuration packet, 0 on records
+``15:13``   opcode of a configuration packet, ignored on records
 =========== ======================================================
 
 Bits ``5:0`` together are the collector number. A collector is valid once
-its header has been written (see below) and while its number within the
+its header has been committed (see below) and while its number within the
 slice is below ``COLLECTORS``, which is 2 in this product (collectors 0
-and 1 of each slice, 16 in all). A template is valid once
-it has been written with a correct length.
+and 1 of each slice, 16 in all). A template is valid once it has been
+written with a correct length. Validity is judged when the slice reaches the
+record in the order in which it takes words (see How a slice takes words).
 
-A word is accepted and dropped, with no other effect, when it is
+A word is accepted and then dropped, with no other effect, in the cases
+below. A word that the top drops leaves its stream's skid buffer in its
+turn and uses no slice credit. A word that a slice drops uses a credit and
+waits its turn in the slice like any other word.
 
-* a record to a collector or template that is not valid,
-* a configuration packet on streams 1 to 3,
-* of an undefined kind, or a configuration packet with an undefined opcode,
-* a header or flush packet for a collector number at or above
-  ``COLLECTORS``.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Word
+     - Dropped by
+     - Slice credit
+   * - kind 2 or 3
+     - top
+     - no
+   * - configuration packet on streams 1 to 3
+     - top
+     - no
+   * - configuration packet with opcode 5, 6 or 7
+     - top
+     - no
+   * - record to a collector or template that is not valid
+     - slice
+     - yes
+   * - header or flush packet for a collector (``meta[2:0]``) at or above
+       ``COLLECTORS``
+     - slice
+     - yes
+   * - header part 1 whose collector is not the one in the staging register
+     - slice
+     - yes
+
+A packet ignores the fields it does not use: the collector bits of a
+template write, the slice, collector and template bits of an export-time
+packet, the template bits of header and flush packets, and the data bits not
+named in the table below.
 
 Configuration packets
 ---------------------
@@ -121,22 +159,37 @@ Opcode Name              Payload and effect
 5-7    undefined         dropped
 ====== ================= ==========================================================
 
-A header commit acts on the collector as a flush, then waits until neither
-of its halves is filling or draining, and then loads all 62 header bytes,
-the timeout and the valid bit together and sets the collector's sequence
-number to 0. While a commit waits, the slice takes no further word from its
-input (records to other collectors wait too), so no record can open a
-message with a partly written header. A header can therefore be rewritten
-under traffic, and each message carries either the old or the new header,
-never a mix.
+Opcodes 0 to 3 act in the slice, in the order in which the slice takes its
+words, so a record sees the templates, the header and the valid bits as they
+stand when the slice reaches it. For a record of stream 0 that order is the
+stream's own order. For a record of streams 1 to 3 it is given under How a
+slice takes words.
 
-A template write takes effect for records taken by the slice after it.
-Records of stream 0 accepted before the write use the old template, and
-those accepted after it the new one. Records of streams 1 to 3 that race
-with the write use either version, never a mix of both.
+A template write applies to every record that the slice takes after it.
+Records taken before it use the old template, and no record uses a mix of
+both.
 
-The export time is copied into each message when its drain starts. Messages
-whose drain has started keep the old value.
+A header commit acts on the collector as a flush. It then waits until the
+open message has been closed and both halves have been drained into the
+export queue, and only then loads all 62 header bytes, the timeout and the
+valid bit together and sets the collector's sequence number to 0. While a
+commit waits, the slice takes no further word from its input (records to
+the other collector wait too). A timer or a flush already pending on the
+other collector goes on meanwhile and can close its message. The wait has
+no fixed bound, because a drain waits while the export queue is full. A
+record taken before the commit goes into a message with the old header,
+which the commit closes. A record taken after it goes into a message with
+the new header. A record to a collector that has no header yet is dropped
+if the slice takes it before the first commit.
+
+An export-time packet is handled at the top, in stream 0's order. The new
+value reaches every slice at the same edge, three cycles after the packet
+was accepted (when no earlier word of stream 0 was still waiting). Each
+message takes the export time when its drain starts, and keeps it, also
+when an inject reset makes it start again. The start of a drain cannot be
+seen at the ports. A message that holds any record accepted after the
+packet carries the new value or a later one. A message that holds only
+records accepted before it may carry either.
 
 The exported message
 --------------------
@@ -168,7 +221,9 @@ bytes 34 to the end of the message, with bytes 40-41 taken as zero and an odd
 last byte padded with a zero byte. A result of 0x0000 is sent as 0xFFFF.
 
 The sequence number is the number of data records that the collector has
-sent in earlier messages since its header was committed, modulo 2^32.
+placed in earlier messages since its header was committed, modulo 2^32.
+Records in messages that an inject reset dropped count too, so the next
+message shows the gap.
 
 Sets
 ~~~~
@@ -181,11 +236,20 @@ message header. Where a record's template ID differs from the open set's, a
 ahead of it. A set's length counts its 4-byte set header and its records. A
 message holds at most four sets and at most 1,024 bytes.
 
+A record takes one extra slice cycle when its template number differs from
+that of the previous record added to the collector, or when it is the
+collector's first record after a reset or after a template write to the
+slice. This cycle places a set header where one is needed and otherwise
+only notes the template. It matters at the ports only for the timeout
+below.
+
 Closing a message
 ~~~~~~~~~~~~~~~~~
 
 Each collector has two halves of buffer, so one message can fill while the
-previous one drains. A collector's open message is closed when
+previous one drains. A half is busy from the close of its message until the
+drain has written the message into the export queue. A collector's open
+message is closed when
 
 * the next record to it would not fit in 1,024 bytes (with its set header,
   if it needs one),
@@ -194,81 +258,218 @@ previous one drains. A collector's open message is closed when
 * a flush or a header commit reaches it.
 
 In the first two cases the record that did not fit opens the next message.
-A message with no record is never sent. A collector whose other half is
-still draining holds its records (and, behind them, the slice's input) until
-that half is free.
+A message with no record is never sent.
+
+Every close needs the collector's other half free. While that half is busy:
+
+* A record that fits is added to the open message as usual.
+* A record that may not fit waits in the slice, with every word behind it,
+  until the other half is free. It then closes the message and opens the
+  next one, or joins the open message if it fits after all. The check is
+  made before the lengths of the collector's records of the two previous
+  cycles are known, so a record can wait although it fits.
+* A flush waits. A record to the same collector that the slice takes after
+  the flush waits behind it, with every word behind it, and goes into the
+  next message. Words ahead of such a record, to the other collector for
+  instance, go on.
+* An expired timer waits. A record that reaches the collector before the
+  half is free is added to the open message and restarts the timer, so no
+  close happens.
+
+The timer restarts in the cycle in which a record is added. With a timeout
+of *T* cycles and no word waiting in the slice, the next record joins the
+open message if it is accepted at most *T* + 2 cycles after the collector's
+previous record, or *T* + 3 cycles when that record took the extra cycle of
+a set header (see Sets). Otherwise the message is closed first and the
+record opens the next one. A close of the other collector of the slice in
+the same cycle, or the collector's other half still draining, delays the
+timer's close.
 
 The export bus
 --------------
 
-Messages leave in the order in which the slices finish writing them to
-their export queues, round-robin among slices whose messages are complete,
-and are never interleaved. While ``exp_ready`` is high and a whole message
-is waiting in any slice, a word is offered in every inject cycle, so
-messages follow each other with no idle cycle.
+A slice announces each message once its last word is in the slice's export
+queue, a few inject cycles after the drain wrote it, since the announcement
+crosses from the core clock. The arbiter grants whole messages, never
+interleaved, in round robin among the slices that have an announced message.
+It takes the first such slice counting up from the slice it granted last,
+and after an inject reset it counts from slice 0, so slice 1 comes first. A
+slice's messages leave in the order in which its collectors closed them.
+
+Because the announcement crosses clocks, which of two slices counts as
+waiting first is not fixed at the ports when their messages complete within
+a few cycles of each other. A checker must then accept any interleaving of
+whole messages that keeps each collector's order.
+
+While ``exp_ready`` is high, a message once started has a word on the bus in
+every inject cycle until its last, also right after ``exp_ready`` comes back
+after a drop. More generally, ``exp_valid`` is high in every inject cycle
+that comes ten cycles after a cycle in which the arbiter had a message in
+progress or announced. A message announced while another is being sent
+therefore follows it with no idle cycle, and one announced to an idle
+arbiter starts about a dozen inject cycles after its announcement.
+
+How a slice takes words
+-----------------------
+
+Each slice takes at most one word a cycle from the four streams, and only
+while it holds a credit. It has eight, one for each entry of its input FIFO.
+Among the streams whose head word goes to it, it takes the first counting up
+from the stream it took last. After a core reset stream 0 counts as taken
+last, so stream 1 comes first. A word accepted at an edge can be taken in the
+cycle after that edge.
+
+The slice then acts on its words strictly in the order it took them, one a
+cycle. A word that has to wait holds every word behind it, whatever their
+collector, and once the slice's eight credits are used up the streams' words
+for it wait too. The waits are those given under Configuration packets and
+Closing a message, and three short ones for records. A record waits one
+cycle after a template write, takes a second cycle for a set header, and
+moves only every other cycle while the drain reads the message buffer. Credits run out only when the slice falls
+behind, so while it keeps up, a word at the head of its stream is taken in
+the cycle after it was accepted, or after the words of the streams ahead of
+it in the round robin.
+
+As an example, every stream offers four records to the same idle slice in
+the same cycle, just after a core reset. The slice takes streams 1, 2, 3, 0,
+1, 2, 3, 0 and so on, and the records appear in the message in that order.
+Each stream fills its skid buffer at once. From then on it accepts its next
+word at the edge after the one at which the slice takes one of its words, so
+the words are accepted at these edges, counted from the first:
+
+======== ========== ========== ========== ==========
+Stream   Word 0     Word 1     Word 2     Word 3
+======== ========== ========== ========== ==========
+1        0          1          2          6
+2        0          1          3          7
+3        0          1          4          8
+0        0          1          5          9
+======== ========== ========== ========== ==========
+
+When a word waits in a slice, the slice holds at most eight words, the
+waiting one included, and each stream whose head word goes to that slice
+accepts two more into its skid buffer. ``rec<n>_ready`` then falls for those
+streams only. A stream that sends only to that slice, with the slice's FIFO
+empty before, therefore accepts exactly nine words after the waiting one.
+
+The order between a configuration packet on stream 0 and a record on
+streams 1 to 3 for the same slice is fixed at the ports while the slice
+keeps up and neither stream has an earlier word waiting. The word accepted
+at the earlier edge is then taken first, and of two words accepted at the
+same edge the round robin takes first the one whose stream comes first after
+the stream taken last. While the slice's input is held, both words wait and
+the round robin orders them when it moves again, which the ports do not
+show. A checker must then accept either order.
 
 Order and outcomes where requests meet
 --------------------------------------
 
-=============================================== ==============================================
-Requests                                        Outcome
-=============================================== ==============================================
-Records of one stream to one collector          Keep their order.
-Records of two streams to one collector         Either order; each record once, whole.
-Two streams to one slice in one cycle           Round-robin between the streams; the other
-                                                waits, and its ready falls once its two-entry
-                                                skid buffer is full.
-Record and timeout on one collector, same       The record is added and restarts the timer;
-cycle                                           no close.
-Record and flush on one collector               The record goes into the next message when it
-                                                reaches the close point in the same cycle as
-                                                the flush; earlier records stay in the closed
-                                                message.
-Template write while records using it are in    See configuration packets: old template for
-flight                                          earlier records of stream 0, never a mix.
-Header write while records to the collector     Records wait behind the commit; the open
-are in flight                                   message closes with the old header.
-Flush while the collector's other half drains   The close waits until that half is free.
-Both halves busy                                Records to that collector, and the slice's
-                                                input behind them, wait.
-Export queue full                               The drain waits; halves stay closed until
-                                                drained, then records wait as above, then
-                                                ``rec<n>_ready`` falls for streams whose head
-                                                word goes to that slice.
-=============================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Words of one stream
+     - Keep their order, to any slice.
+   * - Words of several streams to one slice
+     - Taken one a cycle in round robin (see How a slice takes words), then
+       acted on in that order.
+   * - Records of several streams to one collector
+     - Placed in the order the slice took them.
+   * - Configuration packet on stream 0 and record on streams 1 to 3 to the
+       same slice
+     - The packet applies to the record if the slice took the packet first.
+   * - Record and flush on one collector
+     - A record taken before the flush stays in the closed message, and one
+       taken after it goes into the next.
+   * - Record and timeout of *T* cycles on one collector
+     - The record joins the message if accepted at most *T* + 2 cycles after
+       the previous one (*T* + 3 after a set header), else it opens the next
+       message.
+   * - Template write while records using it are in flight
+     - Records taken before it use the old template, those taken after it the
+       new one, never a mix.
+   * - Header write while records to the collector are in flight
+     - Records taken before the commit go out with the old header, which the
+       commit closes. Records taken after it wait behind it.
+   * - Flush while the collector's other half drains
+     - The close waits until that half is free. Records to the collector
+       taken after the flush wait behind it and go into the next message.
+   * - Timeout while the collector's other half drains
+     - The close waits. A record that comes first joins the open message.
+   * - Both halves busy
+     - Records that fit are added. A record that may not fit waits, with the
+       slice's input behind it, until the drain frees a half.
+   * - Export queue full
+     - The drain waits and its half stays busy. Records then wait as above,
+       and ``rec<n>_ready`` falls for the streams whose head word goes to
+       that slice.
+   * - Messages of two slices complete together
+     - Round robin among the slices, whole messages, in either order when the
+       announcements cross the clocks within a few cycles.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_inj_n`` are asynchronous and active low, and are
-synchronized inside with flops that have no asynchronous reset. A reset
-pulse must therefore last at least two cycles of its clock. Power-on asserts
-both together. A reset takes effect six cycles of its clock after the input
-falls (two synchronizer stages, the stretch register, two distribution
-stages and the port flop), and ends 24 cycles after the synchronizer
-releases it.
+synchronized inside with flops that have no asynchronous reset. A pulse
+must last longer than one cycle of its clock, so that a rising edge samples
+it. Power-on asserts both together.
+
+Edges below are rising edges of the reset's own clock. Edge 1 of the fall is
+the first edge after the input falls, and edge 1 of the rise the first edge
+after it rises.
+
+=========================== ====================================== ======================================
+Moment                      Core reset                             Inject reset
+=========================== ====================================== ======================================
+takes effect                edge 6 of the fall, ``rec<n>_ready``   edge 6 of the fall, ``exp_valid``
+                            low after it                           low after it
+ends                        edge 26 of the rise, ``rec<n>_ready``  edge 26 of the rise, the arbiter runs
+                            high after it and the first word       again, and ``exp_valid`` stays low
+                            accepted at edge 27                    until the slices have cleared their
+                                                                   queues
+=========================== ====================================== ======================================
+
+The six edges are two synchronizer stages, the stretch register, two
+distribution stages and the port flop. No word is accepted between edges 6
+of the fall and 27 of the rise.
 
 * Core reset clears every template and collector valid bit, the staging
-  register, every collector's open and closed messages and the sequence
-  numbers. Messages that were filling or draining are lost, and so are words
-  accepted in the six cycles before the reset takes effect. Messages whose
-  last word had already entered an export queue are still sent whole.
-  ``rec<n>_ready`` falls when the reset takes effect, at the same edge as the
-  stages behind the port, and rises 24 core cycles after the synchronized
-  release, when every stage behind the port has left reset. No word is
-  accepted in between.
-* Inject reset takes ``exp_valid`` low when it takes effect and drops every
-  message waiting in the export queues. A message on the bus at that moment
-  ends without its last word, and so without ``exp_eop``; the injection
-  port, which shares the inject reset, discards it. The slices keep the
-  messages that were closed or draining and send them again from their first
-  word once the queues have been cleared. A message whose last word enters
-  its queue while the reset is still reaching the core side (a few cycles)
-  counts as queued and is dropped. No other message is sent in part, and
-  none twice.
-
-After either reset ends, the first word can be accepted (or sent) in the
-first cycle in which ready is high.
+  register, every collector's open and closed messages, the sequence
+  numbers and the round robin of each slice, and sets the export time to
+  zero. A message whose last word and descriptor were in its export queue
+  at edge 6 is sent whole, and the export bus keeps running through the
+  reset. Every other word accepted up to and including edge 6 is lost
+  wherever it waits (skid buffer, slice input, open or closed half, drain),
+  configuration packets included. The ports do not show when a
+  descriptor is written, so a message that closes shortly before the reset
+  may be sent or lost, but never in part. From edge 27 every collector and
+  template is invalid, a record is dropped until its collector's header and
+  its template have been written again, and a configuration packet takes
+  effect as usual. A record on streams 1 to 3 accepted at edge 27 together
+  with the first configuration packet for its slice goes first in the round
+  robin, so it is dropped.
+* Inject reset takes ``exp_valid`` low at edge 6 and clears the arbiter. A
+  message on the bus at that moment ends without its last word, and so
+  without ``exp_eop``. The injection port, which shares the inject reset,
+  discards it. Each slice's export queue is cleared through a handshake with
+  the core side, which reaches the core side about seven inject cycles and
+  two to three core cycles after the input falls. Every message whose
+  descriptor was written before then is dropped whole. The message that a
+  drain was writing is kept and written again from its first word once the
+  queue has been cleared, with the same export time and sequence number,
+  and the closed halves follow in closing order. The drains stop until a
+  few cycles of each clock after the reset ends. Records keep being taken
+  and added meanwhile, so ``rec<n>_ready`` is affected only through
+  back-pressure once halves fill. After the reset ends, ``exp_valid`` stays
+  low until a message has been written, announced and granted again, and
+  the first word sent is the first word of a whole message. No other
+  message is sent in part, and none twice.
+* If one reset starts while the other is in effect, each acts as above. The
+  inject side's clear waits for the core side, so nothing leaves the export
+  bus after the inject reset takes effect until both resets have ended.
 
 ``export_slice`` ports
 ----------------------
