@@ -516,3 +516,84 @@ arbiter sends exactly as many ``queue_credit`` pulses as the message has
 words, and the slice answers each with one word three inject cycles later.
 During an inject reset, and until the queue's two sides have both been
 cleared, the slice announces nothing.
+
+Verification
+------------
+
+The testbench checks the outcomes above at the ports against the reference
+model. The cases where requests meet are checked exactly, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Case
+     - Run
+     - Checked
+   * - Four streams to one slice
+     - contention
+     - the acceptance edges of the example above, and the record order after
+       a reset and after stream 2 was taken last
+   * - Configuration packet and record in the same cycle
+     - config
+     - template write, header commit and first header commit, each with
+       stream 0 and with stream 1 taken last
+   * - Flush and record in the same cycle
+     - timer_flush
+     - both round-robin orders
+   * - Timeout against the next record
+     - timer_flush
+     - *T* + 2 and *T* + 3 cycles, with and without a set header
+   * - Closes while the other half drains
+     - closes
+     - timer and flush waiting, records behind the flush, records to the
+       other collector passing it
+   * - Both halves busy
+     - closes
+     - records that fit, the waiting record, the nine words behind it, the
+       falling ready, another stream to another slice
+   * - Core reset
+     - core_reset
+     - edges 6 and 27 in mid-traffic, queued messages sent during the reset,
+       words at edge 27, export time 0
+   * - Inject reset
+     - inject_reset
+     - edges 6 and 26 in mid-traffic, ``exp_ready`` high from the first cycle
+       after the reset, a core reset outlasting it
+
+Some outcomes depend on a moment that no port shows. There the testbench
+accepts either result, as follows, and relies on no order that this
+document leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Case
+     - Not seen at the ports
+     - Accepted by the testbench
+   * - Configuration packet and record on streams 1 to 3 while the slice's
+       input is held
+     - when the slice's credits come back
+     - either version for a record accepted within 64 core cycles of the
+       packet
+   * - Export time against the start of a drain
+     - the start of a drain
+     - any value in force from 16 core cycles before the message's last
+       record was accepted until the message left
+   * - Message closing just before a core reset
+     - when its descriptor is written
+     - the message whole or absent
+   * - Message queued just before an inject reset
+     - when the clear reaches the core side
+     - records accepted up to 16 core cycles after the assertion may be
+       missing, at most the bytes of one export queue and one message a slice
+       for each reset
+   * - Messages of two slices completing together
+     - when announcements cross the clocks
+     - any interleaving of whole messages that keeps each collector's order
+   * - Timeout in the cycle of another close in the slice
+     - the slice's close decision
+     - any timer close on a collector with a timeout, and one within 3
+       cycles of the timeout on the collector that the timer_flush run holds
+       to it

@@ -70,8 +70,10 @@ package flow_bench_pkg;
   class stream_word;
     logic [255:0] data;
     logic [15:0] meta;
+    int stream;
     int serial;
     longint not_before;
+    longint cycle;
   endclass
 
   class template_version;
@@ -251,6 +253,15 @@ package flow_bench_pkg;
     int messages_per_collector[ALL_COLLECTORS];
     realtime seen_time[longint];
     realtime accept_time[longint];
+
+    // Where each record was found, for runs that check an exact outcome: the number of its
+    // collector's message, its place in that message, and the acceptance cycles of the
+    // header and template versions it carries
+    int placed_message[longint];
+    int placed_index[longint];
+    longint placed_header[longint];
+    longint placed_template[longint];
+    int unsigned placed_export_time[longint];
 
     function new();
       for (int i = 0; i < ALL_COLLECTORS; i++)
@@ -487,7 +498,7 @@ package flow_bench_pkg;
       end
       foreach (staging_valid[i])
         staging_valid[i] = 0;
-      set_export_time(0, 0, cycle);
+      set_export_time(0, 1, cycle);
     endfunction
 
     function void inject_reset(longint cycle);
@@ -983,6 +994,11 @@ package flow_bench_pkg;
         if (hits[i].record.stream0_index >= 0 && hits[i].record.stream0_index + 1 > state.stream0_out)
           state.stream0_out = hits[i].record.stream0_index + 1;
         seen_time[key(hits[i].record.stream, hits[i].record.serial)] = $realtime;
+        placed_message[key(hits[i].record.stream, hits[i].record.serial)] = messages_per_collector[version.collector];
+        placed_index[key(hits[i].record.stream, hits[i].record.serial)] = i;
+        placed_header[key(hits[i].record.stream, hits[i].record.serial)] = version.cycle;
+        placed_template[key(hits[i].record.stream, hits[i].record.serial)] = hits[i].version.cycle;
+        placed_export_time[key(hits[i].record.stream, hits[i].record.serial)] = get32(bytes, 46);
       end
       if (layout.sets > SET_LIMIT)
         fail($sformatf("collector %0d.%0d %s holds %0d sets, more than four",

@@ -6,8 +6,12 @@ module flow_exporter_tb;
   import flow_bench_pkg::*;
 
   localparam real INJECT_PERIOD_NS = 1.28;
-  localparam int READY_FALL_LIMIT = 8;
-  localparam int READY_HOLD_AFTER_RESET = 24;
+  // Edge 1 is the first clock edge that samples a reset input low. The reset takes effect at
+  // edge 6, so ready and exp_valid are sampled low from edge 7. Counting again from the first
+  // edge that samples the input high, the reset ends at edge 26, so ready is sampled high and
+  // the first word accepted at edge 27.
+  localparam int READY_FALL_LIMIT = 7;
+  localparam int RESET_END_LIMIT = 27;
   localparam int NEW_SET_GAP_LIMIT = 8;
   localparam real LATENCY_BOUND_NS = 100.0;
   localparam real THROUGHPUT_GOAL_GBPS = 190.0;
@@ -113,9 +117,14 @@ module flow_exporter_tb;
   bit core_in_reset;
   bit core_first_low;
   int core_reset_edges;
+  int core_resets;
+  logic [3:0] core_ready_before;
+  longint core_ready_cycle;
   int core_release_edges;
   bit core_release_watch;
   bit inject_in_reset;
+  int inject_low_edges;
+  int inject_high_edges;
   int inject_reset_edges;
   int inject_release_edges;
   bit inject_release_watch;
@@ -178,6 +187,8 @@ module flow_exporter_tb;
     core_cycle = 0;
     core_in_reset = 0;
     core_release_watch = 0;
+    core_resets = 0;
+    core_ready_cycle = -1;
   end
 
   // Outputs are sampled half a cycle before the edge that uses them, so a netlist whose
@@ -189,14 +200,16 @@ module flow_exporter_tb;
     stream_word word;
     core_cycle++;
 
-    // core reset: the reset is synchronized, so ready is judged from a few cycles after the
-    // assertion, and must then stay low until 24 cycles after the release
+    // core reset: ready falls at edge 6 and rises at edge 26 after the release. Before the
+    // first reset the state is unknown, so only later resets are held to the exact fall.
     if (rst_core_n === 1'b0 && !core_in_reset) begin
       core_in_reset = 1;
       core_reset_edges = 0;
       core_release_edges = 0;
       core_release_watch = 1;
       core_first_low = 0;
+      core_resets++;
+      core_ready_before = ready_sample;
     end
     if (rst_core_n === 1'b1 && core_in_reset)
       core_in_reset = 0;
@@ -207,14 +220,19 @@ module flow_exporter_tb;
       if (!core_first_low && ready_sample === 4'b0000) begin
         core_first_low = 1;
         $display("[%0t] rec_ready low %0d core cycles after the core reset is asserted", $realtime, core_reset_edges);
+        if (core_resets > 1 && core_ready_before === 4'b1111 && core_reset_edges != READY_FALL_LIMIT)
+          board.fail($sformatf("rec_ready sampled low %0d cycles after a core reset was asserted, expected %0d",
+                               core_reset_edges, READY_FALL_LIMIT));
       end
       if (core_reset_edges >= READY_FALL_LIMIT && ready_sample !== 4'b0000) begin
         if (core_in_reset)
           board.fail($sformatf("rec_ready is %b %0d cycles after a core reset was asserted", ready_sample, core_reset_edges));
-        else if (core_release_edges <= READY_HOLD_AFTER_RESET)
-          board.fail($sformatf("rec_ready is %b %0d cycles after a core reset was released", ready_sample, core_release_edges));
+        else if (core_release_edges != RESET_END_LIMIT)
+          board.fail($sformatf("rec_ready is %b %0d cycles after a core reset was released, expected high from %0d",
+                               ready_sample, core_release_edges, RESET_END_LIMIT));
         $display("[%0t] rec_ready %b rises %0d core cycles after the core reset is released, with words waiting on streams %b",
                  $realtime, ready_sample, core_release_edges, {holding[3], holding[2], holding[1], holding[0]});
+        core_ready_cycle = core_cycle;
         core_release_watch = 0;
       end
     end
@@ -222,6 +240,7 @@ module flow_exporter_tb;
     for (int s = 0; s < 4; s++) begin
       if (holding[s] && ready_sample[s] === 1'b1) begin
         word = pending[s].pop_front();
+        word.cycle = core_cycle;
         holding[s] = 0;
         accepted[s]++;
         board.accept_word(s, word.data, word.meta, word.serial, core_cycle);
@@ -260,6 +279,7 @@ module flow_exporter_tb;
     inject_cycle = 0;
     inject_in_reset = 0;
     inject_release_watch = 0;
+    inject_high_edges = -1;
     valid_fall_edges = -1;
   end
 
@@ -276,8 +296,22 @@ module flow_exporter_tb;
     int bytes;
     inject_cycle++;
 
-    // inject reset: bus_valid must be low from a few cycles after the assertion until the
-    // release, and the partial message on the bus is dropped
+    // inject reset: bus_valid must be low from edge 6 after the assertion until the reset
+    // ends, and the partial message on the bus is dropped
+    if (rst_inj_n === 1'b0 && inject_high_edges != 0) begin
+      inject_high_edges = 0;
+      inject_low_edges = 0;
+    end
+    if (inject_high_edges >= 0)
+      inject_low_edges++;
+    if (rst_inj_n === 1'b1 && inject_high_edges >= 0) begin
+      inject_high_edges++;
+      if (inject_high_edges <= RESET_END_LIMIT && inject_low_edges >= READY_FALL_LIMIT && bus_valid === 1'b1)
+        board.fail($sformatf("exp_valid high %0d inject cycles after an inject reset was released, before the reset ended",
+                             inject_high_edges));
+      if (inject_high_edges > RESET_END_LIMIT)
+        inject_high_edges = -1;
+    end
     if (rst_inj_n === 1'b0 && !inject_in_reset) begin
       inject_in_reset = 1;
       inject_reset_edges = 0;
@@ -407,6 +441,7 @@ module flow_exporter_tb;
     word.meta = meta;
     word.serial = -1;
     word.not_before = 0;
+    word.cycle = -1;
     return word;
   endfunction
 
@@ -439,6 +474,7 @@ module flow_exporter_tb;
   endfunction
 
   function automatic void send(int stream, stream_word word);
+    word.stream = stream;
     pending[stream].push_back(word);
   endfunction
 
@@ -617,6 +653,117 @@ module flow_exporter_tb;
       @(negedge clk_core);
     end
   endtask
+
+  // A lone record on one stream, so that the slice's round robin starts after that stream
+  stream_word served;
+
+  task automatic serve_last(int stream, int slice, int collector, int number);
+    served = record_word(stream, slice, collector, number);
+    send(stream, served);
+    wait_all_idle();
+    wait_core(10);
+  endtask
+
+  task automatic send_at_once(stream_word packet, stream_word record);
+    wait_all_idle();
+    wait_core(10);
+    send(0, packet);
+    send(1, record);
+    wait_all_idle();
+    wait_core(20);
+  endtask
+
+  function automatic stream_word template_packet(int slice, int number, logic [31:0] mask, byte unsigned id);
+    bench_mask[slice][number] = mask;
+    bench_id[slice][number] = id;
+    return template_word(slice, number, mask, popcount(mask), id);
+  endfunction
+
+  function automatic void header_packets(int slice, int collector, output stream_word part0, output stream_word part1);
+    byte unsigned header [62];
+    make_header(slice, collector, header);
+    bench_header[slice*COLLECTORS+collector] = header;
+    collector_configured[slice*COLLECTORS+collector] = 1;
+    header_words(slice * 8 + collector, header, 0, part0, part1);
+  endfunction
+
+  // Exact outcomes, checked once the records' messages have left
+
+  function automatic longint word_key(stream_word word);
+    return scoreboard::key(word.stream, word.serial);
+  endfunction
+
+  // The number of the record's message within its collector, or -1 with an error
+  function automatic int message_of(string what, stream_word record);
+    if (!board.placed_message.exists(word_key(record))) begin
+      board.fail($sformatf("%s: record %0d of stream %0d was not exported", what, record.serial, record.stream));
+      return -1;
+    end
+    return board.placed_message[word_key(record)];
+  endfunction
+
+  function automatic void expect_same_message(string what, stream_word first, stream_word second);
+    int a;
+    int b;
+    a = message_of(what, first);
+    b = message_of(what, second);
+    if (a >= 0 && b >= 0 && a != b)
+      board.fail($sformatf("%s: records %0d.%0d and %0d.%0d are in messages %0d and %0d, expected one message",
+                           what, first.stream, first.serial, second.stream, second.serial, a, b));
+  endfunction
+
+  function automatic void expect_later_message(string what, stream_word first, stream_word second);
+    int a;
+    int b;
+    a = message_of(what, first);
+    b = message_of(what, second);
+    if (a >= 0 && b >= 0 && b <= a)
+      board.fail($sformatf("%s: records %0d.%0d and %0d.%0d are in messages %0d and %0d, expected the second in a later message",
+                           what, first.stream, first.serial, second.stream, second.serial, a, b));
+  endfunction
+
+  // Records of one collector in exactly this order
+  function automatic void expect_order(string what, stream_word records[$]);
+    int message;
+    int index;
+    int previous_message;
+    int previous_index;
+    previous_message = -1;
+    previous_index = -1;
+    foreach (records[i]) begin
+      message = message_of(what, records[i]);
+      if (message < 0)
+        return;
+      index = board.placed_index[word_key(records[i])];
+      if (message < previous_message || (message == previous_message && index <= previous_index)) begin
+        board.fail($sformatf("%s: record %0d.%0d (place %0d of message %0d) is not after record %0d.%0d (place %0d of message %0d)",
+                             what, records[i].stream, records[i].serial, index, message,
+                             records[i-1].stream, records[i-1].serial, previous_index, previous_message));
+        return;
+      end
+      previous_message = message;
+      previous_index = index;
+    end
+  endfunction
+
+  function automatic void expect_dropped(string what, stream_word record);
+    if (board.placed_message.exists(word_key(record)))
+      board.fail($sformatf("%s: record %0d of stream %0d was exported, expected it dropped", what, record.serial, record.stream));
+  endfunction
+
+  // The record carries the template written by this packet
+  function automatic void expect_template(string what, stream_word record, stream_word write);
+    if (message_of(what, record) >= 0 && board.placed_template[word_key(record)] != write.cycle)
+      board.fail($sformatf("%s: record %0d of stream %0d used the template written at cycle %0d, expected the one written at cycle %0d",
+                           what, record.serial, record.stream, board.placed_template[word_key(record)], write.cycle));
+  endfunction
+
+  // The record's message carries the header committed by this part 1
+  function automatic void expect_header(string what, stream_word record, stream_word commit);
+    if (message_of(what, record) >= 0 && board.placed_header[word_key(record)] != commit.cycle)
+      board.fail($sformatf("%s: record %0d of stream %0d went out under the header committed at cycle %0d, expected the one committed at cycle %0d",
+                           what, record.serial, record.stream, board.placed_header[word_key(record)], commit.cycle));
+  endfunction
 
   // Traffic generators
 
@@ -946,6 +1093,117 @@ module flow_exporter_tb;
       board.fail($sformatf("%0d messages with a zero UDP checksum seen, expected 2", board.zero_checksums));
   endtask
 
+  typedef struct {
+    string what;
+    stream_word first;
+    stream_word second;
+    bit same;
+  } message_pair_t;
+
+  // Pairs of records whose messages the closes run checks at its end
+  message_pair_t closes_checked [$];
+
+  // A record offered three cycles after the last acceptance, which must be accepted then
+  task automatic send_spaced(int stream, stream_word word);
+    word.not_before = core_cycle + 3;
+    send(stream, word);
+    wait_all_idle();
+    if (word.cycle != word.not_before)
+      board.fail($sformatf("closes: record %0d of stream %0d offered for cycle %0d was accepted at cycle %0d",
+                           word.serial, stream, word.not_before, word.cycle));
+  endtask
+
+  // Closes of slice 3 while the other half cannot drain. Collector 1's third full message
+  // fills the export queue and the bus FIFO while exp_ready is low, so its drain stops there
+  // and every later close of the slice waits.
+  task automatic closes_against_drain();
+    stream_word timed [2];
+    stream_word flushed [3];
+    stream_word last_fit;
+    stream_word held;
+    stream_word behind [$];
+    stream_word other;
+    int taken;
+
+    send_template(3, 0, 32'hffff_ffff, 32, 8'h30);
+    send_header(3, 0, 0);
+    send_header(3, 1, 30);
+    wait_all_idle();
+    wait_core(50);
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 90; i++)
+      send_record(0, 3, 1, 0);
+    send_flush(3, 1);
+    wait_all_idle();
+    wait_core(1500);
+
+    // An expired timer waits for the other half, and a record that comes first joins the
+    // open message.
+    timed[0] = record_word(0, 3, 1, 0);
+    send(0, timed[0]);
+    wait_core(100);
+    timed[1] = record_word(0, 3, 1, 0);
+    send(0, timed[1]);
+
+    // The first flush closes collector 0's message at once, and its drain waits. The second
+    // flush then waits for that half, and a record behind it goes into the next message.
+    // Records to the other collector pass the waiting flush.
+    flushed[0] = record_word(0, 3, 0, 0);
+    send(0, flushed[0]);
+    send_flush(3, 0);
+    flushed[1] = record_word(0, 3, 0, 0);
+    send(0, flushed[1]);
+    send_flush(3, 0);
+    wait_all_idle();
+    wait_core(20);
+    for (int i = 0; i < 12; i++)
+      send_spaced(0, record_word(0, 3, 1, 0));
+
+    // Both halves busy: records that fit still go in, and the first that does not waits, with
+    // the slice's input behind it. The slice then takes seven more words and the skid buffer
+    // two, and stream 0's ready falls. Stream 2 feeds another slice meanwhile.
+    for (int i = 0; i < 15; i++)
+      send_spaced(0, record_word(0, 3, 1, 0));
+    last_fit = record_word(0, 3, 1, 0);
+    send_spaced(0, last_fit);
+    held = record_word(0, 3, 1, 0);
+    send_spaced(0, held);
+    flushed[2] = record_word(0, 3, 0, 0);
+    behind.push_back(flushed[2]);
+    for (int i = 0; i < 10; i++)
+      behind.push_back(record_word(0, 3, 1, 0));
+    foreach (behind[i])
+      send(0, behind[i]);
+    wait_core(300);
+    other = record_word(2, 1, 0, 0);
+    send(2, other);
+    wait_core(20);
+    taken = 0;
+    foreach (behind[i])
+      if (behind[i].cycle >= 0)
+        taken++;
+    $display("closes: %0d words accepted behind the record that waits for a free half", taken);
+    if (taken != 9)
+      board.fail($sformatf("closes: %0d words accepted behind a record that waits for a free half, expected 9", taken));
+    if (rec_ready[0] !== 1'b0)
+      board.fail("closes: rec0_ready high with the slice's input full");
+    if (other.cycle < 0)
+      board.fail("closes: stream 2 stopped while another slice's input was full");
+
+    ready_mode = READY_HIGH;
+    wait_all_idle();
+    settle();
+    send_flush(3, 0);
+    send_flush(3, 1);
+    settle();
+    closes_checked.push_back('{"timer waiting for the other half", timed[0], timed[1], 1});
+    closes_checked.push_back('{"flush with the other half free", flushed[0], flushed[1], 0});
+    closes_checked.push_back('{"record behind a flush that waited for the other half", flushed[1], flushed[2], 0});
+    closes_checked.push_back('{"records that fit while both halves are busy", timed[0], last_fit, 1});
+    closes_checked.push_back('{"record that waited for a free half", last_fit, held, 0});
+    closes_checked.push_back('{"records behind the one that waited", held, behind[1], 1});
+  endtask
+
   // Back-to-back closes and a close that waits behind another collector's drain
   task automatic run_closes();
     int close_delays [4] = '{0, 3, 8, 20};
@@ -1001,7 +1259,13 @@ module flow_exporter_tb;
       send_flush(1, 1);
       settle();
     end
+    closes_against_drain();
     finish_and_drain();
+    foreach (closes_checked[k])
+      if (closes_checked[k].same)
+        expect_same_message({"closes: ", closes_checked[k].what}, closes_checked[k].first, closes_checked[k].second);
+      else
+        expect_later_message({"closes: ", closes_checked[k].what}, closes_checked[k].first, closes_checked[k].second);
   endtask
 
   // Two closed messages in every slice's export queue while exp_ready is low. Once it
@@ -1098,6 +1362,12 @@ module flow_exporter_tb;
   // longer configured in the first cycle after it.
   task automatic run_core_reset();
     real widths [2] = '{1.3, 40.0};
+    stream_word first_words [$];
+    stream_word first_write;
+    stream_word first_record;
+    stream_word part0;
+    stream_word part1;
+    int queued;
     power_on();
     configure_all(0);
     wait_all_idle();
@@ -1129,11 +1399,62 @@ module flow_exporter_tb;
       generators(1);
       wait_core(1500);
     end
+
+    // Whole messages in the export queues leave while the core is held in reset. The words
+    // offered during the reset are accepted in the first cycle in which ready is high, and
+    // stream 1's record goes first in slice 6's round robin, so it finds no valid collector.
+    generators(0);
+    wait_all_idle();
+    for (int i = 0; i < ALL_COLLECTORS; i++)
+      send_flush(i / COLLECTORS, i % COLLECTORS);
+    settle();
+    wait_core(1000);
+    ready_mode = READY_LOW;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send_record(0, slice, 0, collector_template[slice*COLLECTORS]);
+      send_flush(slice, 0);
+    end
+    wait_all_idle();
+    wait_core(1500);
+    queued = board.messages + SLICES;
+    fork
+      core_reset_pulse(40.0);
+    join_none
+    wait_core(READY_FALL_LIMIT + 2);
+    ready_mode = READY_HIGH;
+    first_write = template_packet(6, 0, 32'h0fff_fff0, 8'h66);
+    header_packets(6, 0, part0, part1);
+    first_record = record_word(0, 6, 0, 0);
+    first_words = '{first_write, record_word(1, 6, 0, 0), record_word(2, 2, 0, collector_template[2*COLLECTORS])};
+    send(0, first_write);
+    send(0, part0);
+    send(0, part1);
+    send(0, first_record);
+    send_flush(6, 0);
+    send(1, first_words[1]);
+    send(2, first_words[2]);
+    wait_all_idle();
+    if (board.messages != queued)
+      board.fail($sformatf("core_reset: %0d of %0d messages queued before a core reset left before it ended",
+                           SLICES - (queued - board.messages), SLICES));
+    foreach (first_words[i])
+      if (first_words[i].cycle != core_ready_cycle)
+        board.fail($sformatf("core_reset: word of stream %0d accepted %0d cycles after ready rose",
+                             first_words[i].stream, first_words[i].cycle - core_ready_cycle));
+    settle();
     finish_and_drain();
+    expect_dropped("core_reset: record in the first cycle, before the first header commit", first_words[1]);
+    expect_dropped("core_reset: record in the first cycle to a collector written before the reset", first_words[2]);
+    expect_template("core_reset: template written in the first cycle", first_record, first_write);
+    expect_header("core_reset: header written after the reset", first_record, part1);
+    if (message_of("core_reset", first_record) >= 0 && board.placed_export_time[word_key(first_record)] != 0)
+      board.fail($sformatf("core_reset: export time %h after a core reset, expected 0",
+                           board.placed_export_time[word_key(first_record)]));
   endtask
 
   task automatic run_inject_reset();
     real widths [2] = '{1.5, 100.0};
+    int moved;
     power_on();
     configure_all(0);
     wait_all_idle();
@@ -1147,6 +1468,36 @@ module flow_exporter_tb;
       inject_reset_pulse(widths[k]);
       wait_core(1500);
     end
+
+    // exp_ready low across a reset and high from the first cycle after it ends, when the bus
+    // must start again with a whole message
+    ready_mode = READY_LOW;
+    wait_core(1000);
+    fork
+      inject_reset_pulse(20.0);
+    join_none
+    while (inject_high_edges < RESET_END_LIMIT - 2)
+      @(negedge clk_inj);
+    ready_mode = READY_HIGH;
+    wait_core(1500);
+
+    // A core reset that starts during an inject reset and outlasts it: no word leaves until
+    // both have ended.
+    fork
+      inject_reset_pulse(30.0);
+    join_none
+    wait_core(15);
+    fork
+      core_reset_pulse(200.0);
+    join_none
+    wait_core(READY_FALL_LIMIT + 2);
+    moved = words_moved;
+    while (rec_ready !== 4'b1111)
+      @(negedge clk_core);
+    if (words_moved != moved)
+      board.fail($sformatf("inject_reset: %0d words left before an overlapping core reset ended", words_moved - moved));
+    configure_all(0);
+    wait_core(1500);
     finish_and_drain();
     if (cut_messages == 0)
       board.fail("no inject reset caught a message on the bus");
@@ -1154,7 +1505,15 @@ module flow_exporter_tb;
 
   // Timer expiry and flush in the same and adjacent cycles as an append
   task automatic run_timer_flush();
+    stream_word first_records [$];
+    stream_word second_records [$];
+    bit same_message [$];
+    stream_word flush_record;
     stream_word word;
+    stream_word previous_word;
+    int timer_gaps [6] = '{0, 27, 28, 10, 28, 28};
+    int timer_templates [6] = '{0, 0, 0, 1, 1, 1};
+    bit timer_joins [6] = '{0, 1, 0, 1, 1, 0};
     longint previous;
     int timeout;
     power_on();
@@ -1210,6 +1569,43 @@ module flow_exporter_tb;
     settle();
     send_flush(4, 1);
 
+    // flush on stream 0 and record on stream 1 in the same cycle, each order of the round robin
+    serve_last(0, 4, 1, 0);
+    flush_record = record_word(1, 4, 1, 0);
+    send_at_once(flush_word(4, 1), flush_record);
+    first_records.push_back(served);
+    second_records.push_back(flush_record);
+    same_message.push_back(1);
+    settle();
+    serve_last(1, 4, 1, 0);
+    flush_record = record_word(1, 4, 1, 0);
+    send_at_once(flush_word(4, 1), flush_record);
+    first_records.push_back(served);
+    second_records.push_back(flush_record);
+    same_message.push_back(0);
+    settle();
+    send_flush(4, 1);
+
+    // A timeout of 25 closes the message unless the next record comes within 27 cycles of the
+    // last one, or within 28 when the last one needed a set header (template 1 after 0).
+    word = record_word(0, 5, 0, 0);
+    send(0, word);
+    wait_core(200);
+    for (int i = 0; i < 6; i++) begin
+      previous_word = word;
+      word = record_word(0, 5, 0, timer_templates[i]);
+      if (i > 0)
+        word.not_before = previous_word.cycle + timer_gaps[i];
+      send(0, word);
+      wait_all_idle();
+      if (i > 0) begin
+        first_records.push_back(previous_word);
+        second_records.push_back(word);
+        same_message.push_back(timer_joins[i]);
+      end
+    end
+    wait_core(100);
+
     // a flush landing on the timer's expiry
     for (int delta = -2; delta <= 2; delta++) begin
       word = record_word(0, 5, 0, 0);
@@ -1235,10 +1631,109 @@ module flow_exporter_tb;
       send_record(0, 5, 0, 1);
     wait_core(300);
     finish_and_drain();
+    foreach (first_records[i])
+      if (same_message[i])
+        expect_same_message("timer_flush", first_records[i], second_records[i]);
+      else
+        expect_later_message("timer_flush", first_records[i], second_records[i]);
   endtask
+
+  // Results of packet_against_record: the record, and the packet whose version it must carry
+  // (null: the record is dropped)
+  typedef struct {
+    string what;
+    stream_word record;
+    stream_word version;
+    bit header;
+  } race_result_t;
+
+  // A configuration packet on stream 0 and a record on stream 1 to the same collector,
+  // accepted in the same cycle. The slice acts on them in the order that its round robin
+  // takes them: the record first while stream 0 was served last, the packet first while
+  // stream 1 was.
+  task automatic packet_against_record(ref race_result_t results [$]);
+    stream_word written;
+    stream_word write;
+    stream_word record;
+    stream_word part0;
+    stream_word part1;
+    stream_word committed;
+    stream_word early;
+
+    written = template_packet(4, 0, 32'h0000_ffff, 8'h41);
+    send(0, written);
+    send_template(5, 0, 32'h0000_ffff, 16, 8'h51);
+    header_packets(4, 0, part0, committed);
+    send(0, part0);
+    send(0, committed);
+    wait_all_idle();
+    wait_core(50);
+
+    // template write
+    serve_last(0, 4, 0, 0);
+    write = template_packet(4, 0, 32'hffff_0000, 8'h42);
+    record = record_word(1, 4, 0, 0);
+    send_at_once(write, record);
+    results.push_back('{"template write after a record of stream 0", record, written, 0});
+    serve_last(1, 4, 0, 0);
+    written = write;
+    write = template_packet(4, 0, 32'h00ff_ff00, 8'h43);
+    record = record_word(1, 4, 0, 0);
+    send_at_once(write, record);
+    results.push_back('{"template write after a record of stream 1", record, write, 0});
+
+    // header commit
+    header_packets(4, 0, part0, part1);
+    send(0, part0);
+    record = record_word(1, 4, 0, 0);
+    send_at_once(part1, record);
+    results.push_back('{"header commit after a word of stream 0", record, committed, 1});
+    header_packets(4, 0, part0, part1);
+    send(0, part0);
+    wait_all_idle();
+    serve_last(1, 4, 0, 0);
+    record = record_word(1, 4, 0, 0);
+    send_at_once(part1, record);
+    results.push_back('{"header commit after a record of stream 1", record, part1, 1});
+
+    // first header commit of a collector
+    header_packets(4, 1, part0, part1);
+    send(0, part0);
+    record = record_word(1, 4, 1, 0);
+    send_at_once(part1, record);
+    results.push_back('{"first header commit after a word of stream 0", record, null, 1});
+    header_packets(5, 1, part0, part1);
+    send(0, part0);
+    wait_all_idle();
+    wait_core(10);
+    early = record_word(1, 5, 1, 0);
+    send(1, early);
+    wait_all_idle();
+    wait_core(10);
+    results.push_back('{"record before the first header commit", early, null, 1});
+    record = record_word(1, 5, 1, 0);
+    send_at_once(part1, record);
+    results.push_back('{"first header commit after a record of stream 1", record, part1, 1});
+
+    send_flush(4, 0);
+    send_flush(4, 1);
+    send_flush(5, 1);
+    settle();
+  endtask
+
+  function automatic void check_races(race_result_t results [$]);
+    foreach (results[i])
+      if (results[i].version == null)
+        expect_dropped({"config: ", results[i].what}, results[i].record);
+      else if (results[i].header)
+        expect_header({"config: ", results[i].what}, results[i].record, results[i].version);
+      else
+        expect_template({"config: ", results[i].what}, results[i].record, results[i].version);
+  endfunction
 
   // Configuration errors, drops and races
   task automatic run_config();
+    race_result_t races [$];
     stream_word word;
     stream_word part0;
     stream_word part1;
@@ -1313,6 +1808,11 @@ module flow_exporter_tb;
       word = record_word(s, 1, 7 - s % 2, 0);
       send(s, word);
     end
+
+    // the opcode field of a record is ignored
+    word = record_word(0, 1, 0, 0);
+    word.meta[15:13] = 3'd5;
+    send(0, word);
     word = template_word(1, 0, 32'h0000_000f, 4, 8'h79);
     word.meta[15:13] = 3'd5;
     send(0, word);
@@ -1411,6 +1911,8 @@ module flow_exporter_tb;
     generator_on[1] = 0;
     settle();
 
+    packet_against_record(races);
+
     // Template valid bits in every slice. One-byte templates select each mask bit in turn
     // and share one ID, so switching between them opens no set. Records go to every
     // template after they are written, after two invalid rewrites and after a valid rewrite
@@ -1436,6 +1938,7 @@ module flow_exporter_tb;
     end
     settle();
     finish_and_drain();
+    check_races(races);
   endtask
 
   // Every header written to a collector has carried messages
@@ -1534,8 +2037,55 @@ module flow_exporter_tb;
     finish_and_drain();
   endtask
 
+  // Every stream offers four records to one idle slice in the same cycle. The slice takes a
+  // word a cycle in round robin, from stream 1 after a reset, and a stream's ready is low from
+  // the cycle after its second word waits until the cycle after one of them leaves, so the
+  // words are accepted at these cycles after the first.
+  int four_stream_offsets [4][4] = '{'{0, 1, 5, 9}, '{0, 1, 2, 6}, '{0, 1, 3, 7}, '{0, 1, 4, 8}};
+
+  task automatic four_streams_at_once(ref stream_word order [$]);
+    stream_word words [4][4];
+    stream_word lone;
+    int number;
+    number = collector_template[5*COLLECTORS];
+
+    @(negedge clk_core);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 4; i++) begin
+        words[s][i] = record_word(s, 5, 0, number);
+        send(s, words[s][i]);
+      end
+    wait_all_idle();
+    for (int i = 0; i < 4; i++)
+      for (int k = 1; k <= 4; k++)
+        order.push_back(words[k % 4][i]);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 4; i++)
+        if (words[s][i].cycle - words[0][0].cycle != four_stream_offsets[s][i])
+          board.fail($sformatf("contention: word %0d of stream %0d accepted %0d cycles after the first, expected %0d",
+                               i, s, words[s][i].cycle - words[0][0].cycle, four_stream_offsets[s][i]));
+    wait_core(50);
+
+    // after stream 2 was served last, the round robin starts at stream 3
+    lone = record_word(2, 5, 0, number);
+    send(2, lone);
+    order.push_back(lone);
+    wait_all_idle();
+    wait_core(20);
+    @(negedge clk_core);
+    for (int s = 0; s < 4; s++) begin
+      words[s][0] = record_word(s, 5, 0, number);
+      send(s, words[s][0]);
+    end
+    for (int k = 3; k <= 6; k++)
+      order.push_back(words[k % 4][0]);
+    send_flush(5, 0);
+    settle();
+  endtask
+
   // All four streams on one slice
   task automatic run_contention();
+    stream_word order [$];
     int first [4];
     int counts [4];
     int lowest;
@@ -1544,6 +2094,7 @@ module flow_exporter_tb;
     configure_all(0);
     wait_all_idle();
     wait_core(100);
+    four_streams_at_once(order);
 
     for (int s = 0; s < 4; s++) begin
       target(s, 5, -1);
@@ -1588,6 +2139,7 @@ module flow_exporter_tb;
     generators(0);
     settle();
     finish_and_drain();
+    expect_order("contention: records of four streams taken in the same cycle", order);
   endtask
 
   // Mixed traffic with random exp_ready, flushes, timeouts, export times and header rewrites
