@@ -2043,28 +2043,33 @@ module flow_exporter_tb;
   // words are accepted at these cycles after the first.
   int four_stream_offsets [4][4] = '{'{0, 1, 5, 9}, '{0, 1, 2, 6}, '{0, 1, 3, 7}, '{0, 1, 4, 8}};
 
+  task automatic four_words_each(int slice, int number, ref stream_word words [4][4]);
+    @(negedge clk_core);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 4; i++) begin
+        words[s][i] = record_word(s, slice, 0, number);
+        send(s, words[s][i]);
+      end
+    wait_all_idle();
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 4; i++)
+        if (words[s][i].cycle - words[0][0].cycle != four_stream_offsets[s][i])
+          board.fail($sformatf("contention: word %0d of stream %0d to slice %0d accepted %0d cycles after the first, expected %0d",
+                               i, s, slice, words[s][i].cycle - words[0][0].cycle, four_stream_offsets[s][i]));
+    wait_core(20);
+  endtask
+
   task automatic four_streams_at_once(ref stream_word order [$]);
     stream_word words [4][4];
     stream_word lone;
     int number;
     number = collector_template[5*COLLECTORS];
 
-    @(negedge clk_core);
-    for (int s = 0; s < 4; s++)
-      for (int i = 0; i < 4; i++) begin
-        words[s][i] = record_word(s, 5, 0, number);
-        send(s, words[s][i]);
-      end
-    wait_all_idle();
+    four_words_each(5, number, words);
     for (int i = 0; i < 4; i++)
       for (int k = 1; k <= 4; k++)
         order.push_back(words[k % 4][i]);
-    for (int s = 0; s < 4; s++)
-      for (int i = 0; i < 4; i++)
-        if (words[s][i].cycle - words[0][0].cycle != four_stream_offsets[s][i])
-          board.fail($sformatf("contention: word %0d of stream %0d accepted %0d cycles after the first, expected %0d",
-                               i, s, words[s][i].cycle - words[0][0].cycle, four_stream_offsets[s][i]));
-    wait_core(50);
+    wait_core(30);
 
     // after stream 2 was served last, the round robin starts at stream 3
     lone = record_word(2, 5, 0, number);
@@ -2086,11 +2091,18 @@ module flow_exporter_tb;
   // All four streams on one slice
   task automatic run_contention();
     stream_word order [$];
+    stream_word unconfigured [4][4];
     int first [4];
     int counts [4];
     int lowest;
     int highest;
     power_on();
+
+    // Every slice's round robin starts at stream 1 after a reset. The slices drop these
+    // records, since no collector is configured yet, one a cycle.
+    for (int slice = 0; slice < SLICES; slice++)
+      four_words_each(slice, 0, unconfigured);
+
     configure_all(0);
     wait_all_idle();
     wait_core(100);
