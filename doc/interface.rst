@@ -48,7 +48,7 @@ Port                Dir   Width Clock     Function
 =================== ===== ===== ========= ==========================================
 
 A word moves on a record stream at a rising edge of ``clk_core`` at which
-``rec<n>_valid`` and ``rec<n>_ready`` are both high; the word is then
+``rec<n>_valid`` and ``rec<n>_ready`` are both high, and is then said to be
 accepted at that edge. Each stream has a two-entry skid buffer behind its
 pins, and ``rec<n>_ready`` is low after an edge exactly when both entries
 are occupied after that edge. It does not depend on ``rec<n>_valid`` in the
