@@ -532,8 +532,9 @@ model. The cases where requests meet are checked exactly, as follows.
      - Checked
    * - Four streams to one slice
      - contention
-     - the acceptance edges of the example above, and the record order after
-       a reset and after stream 2 was taken last
+     - the acceptance edges of the example above in every slice after a
+       reset, and the record order after a reset and after stream 2 was
+       taken last
    * - Configuration packet and record in the same cycle
      - config
      - template write, header commit and first header commit, each with
