@@ -162,6 +162,32 @@ build/flow_exporter/final/flow_exporter.gds: build/flow_exporter/final/flow_expo
 gds-export_slice: build/export_slice/final/export_slice.gds
 gds-flow_exporter: build/flow_exporter/final/flow_exporter.gds
 
+# Hand-off views of each level
+# The kit's extraction rules hold one model, which the sign-off also reads
+# at every corner, so each corner's parasitics file is the one extraction.
+# Each netlist of the level gets its cell report beside the views.
+CORNERS_ALL := slow typical fast
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): views-$(1) route-$(1) gds-$(1) build/$(1)/synth/$(1).v build/$(1)/pnr/5_stitch.v \
+		build/$(1)/pnr/8_drt.v build/$(1)/pnr/8_1_eco.v
+	rm -rf build/handoff/$(1) && mkdir -p build/handoff/$(1)
+	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/handoff/$(1)/
+	cp build/$(1)/views/$(1).lef build/$(1)/views/$(1).func.sdc build/$(1)/views/$(1).shift.sdc build/handoff/$(1)/
+	$$(foreach corner,$$(CORNERS_ALL),cp build/$(1)/views/$(1)_$$(corner).lib build/handoff/$(1)/ && \
+		cp build/$(1)/final/$(1).spef build/handoff/$(1)/$(1)_$$(corner).spef &&) true
+	tclsh scripts/cell_report.tcl -out build/handoff/$(1)/cells_synthesized.txt build/$(1)/synth/$(1).v > /dev/null
+	tclsh scripts/cell_report.tcl -out build/handoff/$(1)/cells_placed.txt build/$(1)/pnr/5_stitch.v > /dev/null
+	tclsh scripts/cell_report.tcl -out build/handoff/$(1)/cells_routed.txt build/$(1)/pnr/8_drt.v > /dev/null
+	tclsh scripts/cell_report.tcl -out build/handoff/$(1)/cells_eco.txt build/$(1)/pnr/8_1_eco.v > /dev/null
+	tclsh scripts/cell_report.tcl -out build/handoff/$(1)/cells_final.txt build/$(1)/final/$(1).v > /dev/null
+	grep -H -E '^(unapproved instances|SLVT share)' build/handoff/$(1)/cells_*.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
 # Early sign-off: constraints of each level, and the slice's taps
 SIGNOFF_JOBS ?= 8
 

@@ -10,7 +10,12 @@ source $sdc_dir/flow_exporter.clocks.sdc
 # follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
-source $sdc_dir/flow_exporter.drive.sdc
+# Port drivers and loads
+# Left out only where the timing views are written, since a driver's delay
+# would otherwise be counted into every arc of the view.
+if {![info exists ::env(NO_PORT_DRIVERS)]} {
+    source $sdc_dir/flow_exporter.drive.sdc
+}
 
 source $sdc_dir/flow_exporter.ports.sdc
 

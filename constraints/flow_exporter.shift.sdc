@@ -10,6 +10,11 @@ source $sdc_dir/flow_exporter.clocks.sdc
 # and every clock gate is open through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
-source $sdc_dir/flow_exporter.drive.sdc
+# Port drivers and loads
+# Left out only where the timing views are written, since a driver's delay
+# would otherwise be counted into every arc of the view.
+if {![info exists ::env(NO_PORT_DRIVERS)]} {
+    source $sdc_dir/flow_exporter.drive.sdc
+}
 
 source $sdc_dir/flow_exporter.ports.sdc

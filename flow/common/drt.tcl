@@ -14,3 +14,4 @@ route_detail
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
+write_verilog $::env(OUT).v
