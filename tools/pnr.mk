@@ -36,7 +36,8 @@ STAMP_slice_7 := $(call stamp,slice-7,$(SLICE_OPEN) flow/common/grt.tcl flow/com
 STAMP_slice_8 := $(call stamp,slice-8,$(SLICE_OPEN) flow/common/drt.tcl flow/common/clock.tcl)
 STAMP_slice_eco := $(call stamp,slice-eco,$(SLICE_OPEN) flow/common/eco.tcl flow/common/clock.tcl)
 STAMP_slice_9 := $(call stamp,slice-9,$(SLICE_OPEN) flow/common/final.tcl flow/common/clock.tcl)
-STAMP_slice_views := $(call stamp,slice-views,$(SLICE_OPEN) flow/export_slice/views.tcl)
+STAMP_slice_views := $(call stamp,slice-views,$(SLICE_OPEN) flow/common/views.tcl)
+STAMP_top_views := $(call stamp,top-views,$(TOP_OPEN) flow/common/views.tcl)
 STAMP_top_1 := $(call stamp,top-1,$(TOP_OPEN) flow/flow_exporter/floorplan.tcl flow/common/pins.tcl)
 STAMP_top_2 := $(call stamp,top-2,$(TOP_OPEN) flow/common/scan_swap.tcl flow/common/scan.tcl)
 STAMP_top_3 := $(call stamp,top-3,$(TOP_OPEN) flow/flow_exporter/pdn.tcl)
@@ -72,8 +73,8 @@ $(SLICE_PNR)/6_cts.odb: $(SLICE_PNR)/5_stitch.odb $(STAMP_slice_6)
 	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< $(PNR_CORNERS),flow/common/cts.tcl)
 $(SLICE_PNR)/7_grt.odb: $(SLICE_PNR)/6_cts.odb $(STAMP_slice_7)
 	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< $(PNR_CORNERS),flow/common/grt.tcl)
-$(SLICE_PNR)/8_drt.odb: $(SLICE_PNR)/7_grt.odb $(STAMP_slice_8)
-	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< $(PNR_CORNERS),flow/common/drt.tcl)
+$(SLICE_PNR)/8_drt.odb $(SLICE_PNR)/8_drt.v &: $(SLICE_PNR)/7_grt.odb $(STAMP_slice_8)
+	$(call pnr_stage,export_slice,$(SLICE_PNR)/8_drt,IN_DB=$< $(PNR_CORNERS),flow/common/drt.tcl)
 $(SLICE_PNR)/8_1_eco.odb $(SLICE_PNR)/8_1_eco.v &: $(SLICE_PNR)/8_drt.odb $(STAMP_slice_eco)
 	$(call pnr_stage,export_slice,$(SLICE_PNR)/8_1_eco,IN_DB=$< $(PNR_CORNERS),flow/common/eco.tcl)
 $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.def $(SLICE_PNR)/9_final.v $(SLICE_PNR)/9_final.spef &: \
@@ -86,12 +87,16 @@ $(SLICE_FINAL)/export_slice.%: $(SLICE_PNR)/9_final.%
 	@mkdir -p $(dir $@) && cp $< $@
 
 # Slice views from the routed slice, one corner a session, from the
-# constraints without port drivers
+# constraints without port drivers; the slow session also writes the
+# abstract and each mode's constraints as this layout resolves them
 SLICE_ROUTED := IN_DB=$(SLICE_PNR)/9_final.odb SPEF=$(SLICE_PNR)/9_final.spef NO_PORT_DRIVERS=1
-$(SLICE_LEF) $(SLICE_LIB) &: $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef $(STAMP_slice_views)
-	$(call pnr_stage,export_slice,$(basename $(SLICE_LIB)),$(SLICE_ROUTED) CORNER=slow ABSTRACT=$(SLICE_LEF),flow/export_slice/views.tcl)
+$(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/export_slice.func.sdc &: \
+		$(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef $(STAMP_slice_views)
+	$(call pnr_stage,export_slice,$(basename $(SLICE_LIB)),$(SLICE_ROUTED) CORNER=slow ABSTRACT=$(SLICE_LEF) SDC_OUT=$(SLICE_VIEWS)/export_slice.func.sdc,flow/common/views.tcl)
+$(SLICE_VIEWS)/export_slice.shift.sdc: $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef $(STAMP_slice_views)
+	$(call pnr_stage,export_slice,$(basename $@),$(SLICE_ROUTED) CORNER=slow MODE=shift SDC_OUT=$@,flow/common/views.tcl)
 $(SLICE_VIEWS)/export_slice_%.lib: $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef $(STAMP_slice_views)
-	$(call pnr_stage,export_slice,$(basename $@),$(SLICE_ROUTED) CORNER=$*,flow/export_slice/views.tcl)
+	$(call pnr_stage,export_slice,$(basename $@),$(SLICE_ROUTED) CORNER=$*,flow/common/views.tcl)
 
 # Top
 TOP_VIEWS := SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS)
@@ -110,8 +115,8 @@ $(TOP_PNR)/6_cts.odb: $(TOP_PNR)/5_stitch.odb $(SLICE_CORNER_LIBS) $(STAMP_top_6
 	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/cts.tcl)
 $(TOP_PNR)/7_grt.odb: $(TOP_PNR)/6_cts.odb $(STAMP_top_7)
 	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/grt.tcl)
-$(TOP_PNR)/8_drt.odb: $(TOP_PNR)/7_grt.odb $(STAMP_top_8)
-	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/drt.tcl)
+$(TOP_PNR)/8_drt.odb $(TOP_PNR)/8_drt.v &: $(TOP_PNR)/7_grt.odb $(STAMP_top_8)
+	$(call pnr_stage,flow_exporter,$(TOP_PNR)/8_drt,IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/drt.tcl)
 $(TOP_PNR)/8_1_eco.odb $(TOP_PNR)/8_1_eco.v &: $(TOP_PNR)/8_drt.odb $(STAMP_top_eco)
 	$(call pnr_stage,flow_exporter,$(TOP_PNR)/8_1_eco,IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/eco.tcl)
 $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.def $(TOP_PNR)/9_final.v $(TOP_PNR)/9_final.spef &: \
@@ -119,6 +124,18 @@ $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.def $(TOP_PNR)/9_final.v $(TOP_PNR)/9_
 	$(call pnr_stage,flow_exporter,$(TOP_PNR)/9_final,IN_DB=$< $(PNR_CORNERS) $(TOP_VIEWS),flow/common/final.tcl)
 $(TOP_FINAL)/flow_exporter.%: $(TOP_PNR)/9_final.%
 	@mkdir -p $(dir $@) && cp $< $@
+
+# Top views for the chip, as the slice's
+TOP_VIEWS_DIR := $(PNR_BUILD)/flow_exporter/views
+TOP_LEF := $(TOP_VIEWS_DIR)/flow_exporter.lef
+TOP_ROUTED := IN_DB=$(TOP_PNR)/9_final.odb SPEF=$(TOP_PNR)/9_final.spef NO_PORT_DRIVERS=1 $(TOP_VIEWS)
+$(TOP_LEF) $(TOP_VIEWS_DIR)/flow_exporter_slow.lib $(TOP_VIEWS_DIR)/flow_exporter.func.sdc &: \
+		$(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(STAMP_top_views)
+	$(call pnr_stage,flow_exporter,$(TOP_VIEWS_DIR)/flow_exporter_slow,$(TOP_ROUTED) CORNER=slow ABSTRACT=$(TOP_LEF) SDC_OUT=$(TOP_VIEWS_DIR)/flow_exporter.func.sdc,flow/common/views.tcl)
+$(TOP_VIEWS_DIR)/flow_exporter.shift.sdc: $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(STAMP_top_views)
+	$(call pnr_stage,flow_exporter,$(basename $@),$(TOP_ROUTED) CORNER=slow MODE=shift SDC_OUT=$@,flow/common/views.tcl)
+$(TOP_VIEWS_DIR)/flow_exporter_%.lib: $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(STAMP_top_views)
+	$(call pnr_stage,flow_exporter,$(basename $@),$(TOP_ROUTED) CORNER=$*,flow/common/views.tcl)
 
 # Placed-design gate on the stitched layout, which reads the stitch log for
 # constraints that matched nothing
@@ -129,11 +146,14 @@ $(TOP_PNR)/check_place.log: $(TOP_PNR)/5_stitch.odb $(STAMP_top_check)
 
 FINAL_SUFFIXES := odb def v spef
 
-.PHONY: pnr-export_slice views-export_slice pnr-flow_exporter check-place-export_slice check-place-flow_exporter
+.PHONY: pnr-export_slice views-export_slice views-flow_exporter pnr-flow_exporter check-place-export_slice check-place-flow_exporter
 .PHONY: route-export_slice route-flow_exporter
 pnr-export_slice: $(SLICE_PNR)/5_stitch.odb
 route-export_slice: $(foreach suffix,$(FINAL_SUFFIXES),$(SLICE_FINAL)/export_slice.$(suffix))
-views-export_slice: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/export_slice_typical.lib $(SLICE_VIEWS)/export_slice_fast.lib
+views-export_slice: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/export_slice_typical.lib $(SLICE_VIEWS)/export_slice_fast.lib \
+	$(SLICE_VIEWS)/export_slice.func.sdc $(SLICE_VIEWS)/export_slice.shift.sdc
+views-flow_exporter: $(TOP_LEF) $(TOP_VIEWS_DIR)/flow_exporter_slow.lib $(TOP_VIEWS_DIR)/flow_exporter_typical.lib \
+	$(TOP_VIEWS_DIR)/flow_exporter_fast.lib $(TOP_VIEWS_DIR)/flow_exporter.func.sdc $(TOP_VIEWS_DIR)/flow_exporter.shift.sdc
 pnr-flow_exporter: $(TOP_PNR)/5_stitch.odb
 route-flow_exporter: $(foreach suffix,$(FINAL_SUFFIXES),$(TOP_FINAL)/flow_exporter.$(suffix))
 check-place-export_slice: $(SLICE_PNR)/check_place.log
@@ -164,3 +184,25 @@ flat-timing-bad: $(FLAT_FILES)
 		-log $(FLAT)/bad.log flow/common/flat_timing.tcl > /dev/null; then \
 		echo "flat timing passed with a slice's parasitics left out"; exit 1; \
 	else grep -m1 'FLAT fast FAIL' $(FLAT)/bad.log; fi
+
+# The top's timing views against flat timing, port by port, one corner a
+# session (scripts/view_compare.py compares the two runs)
+VIEW_CHECK := $(PNR_BUILD)/view_check
+VIEW_TOLERANCE ?= 10
+STAMP_view_check := $(call stamp,view-check,flow/common/platform.tcl flow/common/view_check.tcl \
+	constraints/flow_exporter.clocks.sdc)
+$(VIEW_CHECK)/%.flat.tsv: $(FLAT_FILES) $(STAMP_view_check)
+	$(call pnr_stage,flow_exporter,$(VIEW_CHECK)/$*.flat,VIEW=flat CORNER=$* $(FLAT_INPUTS),flow/common/view_check.tcl)
+$(VIEW_CHECK)/%.lib.tsv: $(TOP_VIEWS_DIR)/flow_exporter_%.lib $(TOP_FINAL)/flow_exporter.v $(STAMP_view_check)
+	$(call pnr_stage,flow_exporter,$(VIEW_CHECK)/$*.lib,VIEW=lib CORNER=$* TOP_LIB=$< TOP_NETLIST=$(TOP_FINAL)/flow_exporter.v,flow/common/view_check.tcl)
+
+.PHONY: view-check view-check-bad
+view-check: $(foreach corner,slow typical fast,$(VIEW_CHECK)/$(corner).flat.tsv $(VIEW_CHECK)/$(corner).lib.tsv)
+	$(foreach corner,slow typical fast,$(PYTHON_EXE) scripts/view_compare.py $(VIEW_CHECK)/$(corner).flat.tsv \
+		$(VIEW_CHECK)/$(corner).lib.tsv --corner $(corner) --tolerance $(VIEW_TOLERANCE) &&) true
+
+# The fast view against slow flat timing must fail.
+view-check-bad: $(VIEW_CHECK)/slow.flat.tsv $(VIEW_CHECK)/fast.lib.tsv
+	@if $(PYTHON_EXE) scripts/view_compare.py $^ --corner mixed --tolerance $(VIEW_TOLERANCE); then \
+		echo "view check passed the fast view against slow flat timing"; exit 1; fi
+	@echo "view check rejects the fast view against slow flat timing as expected"
