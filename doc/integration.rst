@@ -2,31 +2,44 @@ Flow-telemetry export engine: integration notes
 ================================================
 
 ``flow_exporter`` is delivered as one hard macro of 478.224 x 367.740 um on
-ASAP7, with eight placements of the hardened ``export_slice`` inside it. This
-page lists what the chip needs in order to place, feed, clock and time it.
-Ports and behaviour are specified in the interface specification.
+ASAP7, with eight placements of the hardened ``export_slice`` inside it. A
+derivative can take ``export_slice`` alone, which is a hard macro of
+109.728 x 149.040 um. This page lists what the chip needs in order to
+place, feed, clock and time either. Ports and behaviour are specified in the
+interface specification (*Interface of the flow-telemetry export engine*).
+Figures come from run R22 (commit ed22bbf) unless a run is named, and those
+that rest on the memories' typical-only models are estimates.
 
 Views
 -----
 
-``make`` builds every view from the repository. Both levels deliver the
-same set, in ``build/<level>/final`` and, for the slice, ``build/export_slice/views``:
+``make handoff`` builds every view of both levels from the repository and
+puts them in ``build/handoff/<level>/``:
 
-============================ ===================================================
-View                         Files
-============================ ===================================================
-Layout                       ``<level>.gds`` (macros as black boxes), ``<level>.def``
-Abstract                     ``export_slice.lef``
-Timing                       ``export_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-Netlist                      ``<level>.v``, with scan stitched
-Parasitics                   ``<level>.spef``
-Constraints                  ``constraints/<level>.func.sdc`` and ``.shift.sdc``
-Cell report                  ``build/<level>/synth/cells.txt`` and the final one
-============================ ===================================================
+================ ===================================================================
+View             Files
+================ ===================================================================
+Layout           ``<level>.gds`` (memories as black boxes), ``<level>.def``
+Abstract         ``<level>.lef``, with the signal pins, the supply pins and the
+                 obstructions
+Timing           ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+Netlist          ``<level>.v``, the final netlist with the scan chains stitched
+Parasitics       ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+Constraints      ``<level>.func.sdc`` and ``<level>.shift.sdc``
+Cell reports     ``cells_synthesized.txt``, ``cells_placed.txt``, ``cells_routed.txt``,
+                 ``cells_eco.txt`` and ``cells_final.txt``
+================ ===================================================================
 
 Each timing view is written in a session of its own corner, from the
 functional constraints without port drivers, so a view carries only the
-slice's own delays.
+macro's own delays. The top's views were timed against flat timing of both
+final netlists, port by port, under the same constraints: every record and
+export port agrees within 1.2 ps at SS, 0.8 ps at TT and 0.6 ps at FF (run
+R23, ``make view-check``). The kit's extraction rules hold one model, which
+the sign-off also reads at every corner, so the three parasitics files are
+the same extraction. The constraint files are the project's constraints as
+the layout resolves them: each port budget names the register that the
+budget counts from, so the files need no helper script.
 
 Pins
 ----
@@ -36,56 +49,140 @@ cache's and the injection port's order, bit 0 first, west to east. Both
 clocks enter at the middle of the north edge on M7, ``clk_core`` 3 um west of
 the centre line and ``clk_inj`` 3 um east of it. Resets, ``scan_en`` and the
 78 scan chains are on the south edge on M5, each column's chains under that
-column.
+column and the control pins in the middle.
+
+The macro uses every routing layer: signals on M1 to M7 and the supply mesh
+on M8 and M9. The abstract therefore obstructs M1 to M9 over the whole
+outline, and the chip routes nothing across the macro. Wires reach the pins
+from outside the outline only.
 
 Clocks
 ------
 
-============ ======== ============================================
-Clock        Period   Insertion delay to the registers
-============ ======== ============================================
-``clk_core`` 1000 ps  see the README's table, per corner
-``clk_inj``  1280 ps  see the README's table, per corner
-============ ======== ============================================
-
 The two clocks are asynchronous and meet only in the slices' export queues.
-Port budgets count from the mean clock arrival at the macro's registers, so
-the chip's tree should deliver its own launch and capture clocks with the
-same insertion delay as the macro's pin arrival plus that mean.
+Insertion delay from each clock pin to the macro's registers, as the
+sign-off measures it (mean over the top's registers):
 
-The record inputs are held for a minimum input delay of 0 ps, as the
-specification sets it, so the macro makes up all of their hold itself: at
-FF each bit needs about 49 ps of data delay from its pin, and most of the
-macro's 5,232 hold buffers stand in front of the ingress registers (run
-R17). The ingress registers are clocked about 12 ps ahead of the mean for
-the same reason. If the flow cache can guarantee a minimum delay (its
-register's clock-to-output and the wire to the macro), each 10 ps of it
-would let about 800 of those buffers go in a later build.
+============ ======== ========== ========== ==========
+Clock        Period   SS         TT         FF
+============ ======== ========== ========== ==========
+``clk_core`` 1000 ps  407.5 ps   296.7 ps   235.6 ps
+``clk_inj``  1280 ps  355.8 ps   261.2 ps   209.3 ps
+============ ======== ========== ========== ==========
+
+Over the slices' registers as well, flat timing reads ``clk_core`` from
+351.7 to 434.2 ps at SS and from 203.4 to 251.5 ps at FF, and ``clk_inj``
+from 331.9 to 366.6 ps at SS and from 193.7 to 224.1 ps at FF.
+
+Port timing
+-----------
+
+The specification's port budgets count from the mean clock arrival at the
+macro's registers: the record inputs may arrive up to 400 ps after it, the
+export bus's ready up to 580 ps, and the macro drives ``rec<n>_ready`` and
+the export bus so that the chip keeps 450 and 640 ps. The views give the
+same budgets as times from a rising edge at the macro's clock pin. The
+table lists, with the specification's uncertainty and 5% derates, the
+latest and earliest time at which an input may change, and the latest and
+earliest time at which an output changes (run R23).
+
+=============================== ============= ============= =============
+Ports, times after the edge     SS            TT            FF
+=============================== ============= ============= =============
+Record inputs, latest arrival   933.2 ps      961.7 ps      966.2 ps
+Record inputs, earliest change  315.6 ps      235.5 ps      195.6 ps
+``exp_ready``, latest arrival   1100.1 ps     1152.3 ps     1181.9 ps
+``exp_ready``, earliest change  250.9 ps      192.5 ps      162.0 ps
+``rec<n>_ready``, latest        702.4 ps      502.8 ps      391.0 ps
+``rec<n>_ready``, earliest      497.9 ps      357.5 ps      277.4 ps
+Export bus, latest              599.2 ps      420.2 ps      321.2 ps
+Export bus, earliest            414.4 ps      300.9 ps      236.9 ps
+=============================== ============= ============= =============
+
+To keep the specification's budgets, the chip's tree must clock the flow
+cache's port registers and the injection port's registers at the macro's
+clock pin arrival plus the insertion delay above, within the chip's own
+skew allowance. Launched from such a register, a record input is held by
+the macro's own hold buffers at a minimum input delay of 0 ps, as the
+specification sets it: at FF each bit needs about 49 ps of data delay from
+its pin, and most of the top's 5,232 hold buffers stand in front of the
+ingress registers (run R17). The ingress registers are clocked about 12 ps
+ahead of the mean for the same reason (port skew 22.0 ps at SS, limit
+50 ps). If the flow cache can guarantee a minimum delay (its register's
+clock-to-output and the wire to the macro), each 10 ps of it would let
+about 800 of those buffers go in a later build.
 
 Power
 -----
 
 The macro's supplies are VDD and VSS on M9 straps 1.7 um wide, each net
-every 5.4 um, the two nets alternating 2.7 um apart. The chip feeds them from
-micro-bumps on a 43.2 um square grid, VDD and VSS alternating like a
-checkerboard, so each net has a bump every 61 um along the diagonals. The
-grid holds as many bumps as fit with their pads on the die, 11 columns by 9
-rows (50 VDD, 49 VSS), centred on it: the first bump's centre is 23.112 um
-from the west edge and 11.070 um from the south edge. Each bump has a 20 um
-pad that reaches four straps of its net under it. The
-drop analysis feeds each net at points every 2.16 um along those straps
-under each pad. ``scripts/bump_sources.py`` writes those points from the
-routed DEF into the sign-off configuration.
+every 5.4 um, the two nets alternating 2.7 um apart. They are the supply
+pins of the abstract. The chip feeds them from micro-bumps on a 43.2 um
+square grid, VDD and VSS alternating like a checkerboard, so each net has a
+bump every 61 um along the diagonals. The grid holds as many bumps as fit
+with their pads on the die, 11 columns by 9 rows (50 VDD, 49 VSS), centred
+on it: the first bump's centre is 23.112 um from the west edge and
+11.070 um from the south edge. Each bump has a 20 um pad that reaches four
+straps of its net under it. The drop analysis feeds each net at points
+every 2.16 um along those straps under each pad.
+``scripts/bump_sources.py`` writes those points from the routed DEF into
+the sign-off configuration.
 
 The static drop allowed on each rail is 3%, shared as 2% from the bumps to
-the slices' M6 pins and 1% inside each slice.
+the slices' M6 pins and 1% inside each slice. The sign-off measured 1.71%
+(VDD) and 1.70% (VSS) at the top and 0.398% and 0.381% in the slice.
+
+In the sustained workload of the testbench the macro draws 378.4 mW at TT,
+of which 363.7 mW are the eight slices (45.5 mW each, 40.7 mW of that in
+their memories) and 14.7 mW the top's own logic. The memories' power is the
+specification's estimate, as their models carry no power, so the total is
+an estimate. The activity is the workload run's (198.5 Gb/s of export).
+
+Resets
+------
+
+``rst_core_n`` and ``rst_inj_n`` are asynchronous, active low, and
+synchronized inside. Power-on must assert both together, each for more than
+one cycle of its clock with the clock running. A reset takes effect at the
+sixth rising edge of its clock after the input falls, and ends at the 26th
+edge after it rises. No record is accepted between those edges. Either
+reset may be asserted alone in operation: a core reset clears every
+template, collector and sequence number, and the chip must write the
+configuration again before records count; an inject reset takes
+``exp_valid`` low, drops the messages queued at that moment and resends the
+one being drained. The interface specification, section "Resets", gives
+the outcome edge by edge.
 
 Scan
 ----
 
 Every chain is a plain shift register between its ports, with one
 inversion per flop. ``scan_en`` high selects shift on every flop and opens
-every clock gate. Shift runs at 200 MHz on each clock. Chains 0 to 71 pass
-straight through to the slices, nine a slice (eight on ``clk_core``, one on
+every clock gate. Shift runs at 200 MHz on each clock; the shift mode's
+constraints are ``<level>.shift.sdc``. Chains 0 to 71 pass straight
+through to the slices, nine a slice (eight on ``clk_core``, one on
 ``clk_inj``); chains 72 to 75 are the top's own on ``clk_core`` and 76 and
-77 on ``clk_inj``.
+77 on ``clk_inj``. A ``scan_en`` edge reaches its latest load 1,333.6 ps
+after the pin at SS (run R19), so the tester should allow one shift cycle
+after changing it.
+
+Cell list
+---------
+
+Every netlist of both levels uses only the approved cell list
+(``constraints/approved_cells.txt``), which ``scripts/cell_list.tcl`` builds
+from the installed library: no logic cell below x1 drive, none with four
+devices in series, and no SLVT flop, latch or clock gate. The cell report
+(``scripts/cell_report.tcl``) reads a netlist, counts every instance by
+class and threshold, fails on any unapproved instance or an unparsed line,
+and reports the SLVT share of logic against the limit of 35%. The hand-off
+holds its report for each netlist of each level:
+
+================= =========== ====== ====== ========= =====
+SLVT share        Synthesized Placed Routed After ECO Final
+================= =========== ====== ====== ========= =====
+``export_slice``  2.3%        6.2%   4.8%   4.8%      4.8%
+``flow_exporter`` 0.8%        1.9%   2.8%   2.8%      2.8%
+================= =========== ====== ====== ========= =====
+
+Every one of them holds 0 unapproved instances (run R23).

@@ -35,3 +35,4 @@ Records
 * ``R20_repeatable_gds.rst``: GDS written without dates
 * ``R21_ci_time.rst``: CI cut to the slice's placement and the top's synthesis
 * ``R22_closure.rst``: both levels built from a clean checkout and signed off whole
+* ``R23_handoff_views.rst``: hand-off views of both levels, and the top's view against flat timing
