@@ -36,3 +36,5 @@ Records
 * ``R21_ci_time.rst``: CI cut to the slice's placement and the top's synthesis
 * ``R22_closure.rst``: both levels built from a clean checkout and signed off whole
 * ``R23_handoff_views.rst``: hand-off views of both levels, and the top's view against flat timing
+* ``R24_release_1_0.rst``: release 1.0 from a clean checkout, with the release runs
+* ``R25_interface_read.rst``: the interface specification read without the RTL, and what it settled

@@ -43,3 +43,6 @@ R15,a8c71c3 + settings,flow_exporter,global route,,,,failed: 6 edges short of tr
 R22,ed22bbf,both,final (GDS),+53.7 / +118.2,0,+10.4 / +14.0,4 over adjusted capacity and 2 over real tracks (top),0,16354 / 175862 (die),clean checkout; make signoff; 5232 hold buffers at the top and 1471 in the slice; ECO changed nothing
 R22,ed22bbf,export_slice,whole sign-off,+54.1,,+10.4,,0,16354 (die),SIGNOFF PASS: 28 passed; drop 0.398% / 0.381%; power 45.5 mW
 R22,ed22bbf,flow_exporter,whole sign-off,+115.3,,+14.0,,0,175862 (die),SIGNOFF OPEN: 28 passed; open drc (M4.W.3: 2751 markers; tool row in signoff/pending); goals 4 of 4; drop 1.71% / 1.70%; power 378.4 mW
+R23,13805b2,both,hand-off views,+54.1 / +115.3,,+10.4 / +14.0,,0,16354 / 175862 (die),make handoff and make view-check on layouts identical to R22; top views against flat timing within 1.2 ps (SS) 0.8 (TT) 0.6 (FF)
+R24,2509420,export_slice,whole sign-off and release,+54.1,,+10.4,,0,16354 (die),release 1.0 from a clean checkout: SIGNOFF PASS (28 passed); --release SIGNOFF PASS (29 passed)
+R24,2509420,flow_exporter,whole sign-off and release,+115.3,,+14.0,,0,175862 (die),release 1.0 from a clean checkout: SIGNOFF OPEN (28 passed; open drc M4.W.3 tool row); --release SIGNOFF FAIL (29 passed; failed drc: M4.W.3)
