@@ -1,39 +1,7 @@
 # Flat timing of the whole design: the top's final netlist with every slice's
 # own final netlist and parasitics in place, one corner a session
 
-source flow/common/platform.tcl
-
-set corner $::env(CORNER)
-set slice_spef $::env(SLICE_SPEF)
-set skipped [expr {[info exists ::env(SKIP_SLICE)] ? $::env(SKIP_SLICE) : ""}]
-
-# Libraries
-foreach lib [cell_libs $corner] {
-    read_liberty $lib
-}
-foreach lib $memory_libs {
-    read_liberty $lib
-}
-
-# Netlists
-read_verilog $::env(SLICE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design flow_exporter
-
-# Parasitics
-read_spef $::env(TOP_SPEF)
-set slices [get_cells -filter "ref_name == export_slice" *]
-if {[llength $slices] != 8} {
-    error "expected 8 slices, found [llength $slices]"
-}
-foreach slice $slices {
-    set name [get_full_name $slice]
-    if {$name eq $skipped} {
-        puts "parasitics of $name left out"
-        continue
-    }
-    read_spef -path $name $slice_spef
-}
+source flow/common/flat_design.tcl
 
 # Constraints on the built trees
 set ::clock_tree_built 1

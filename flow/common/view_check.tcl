@@ -6,24 +6,14 @@
 # parasitics; VIEW=lib holds only the timing view, under a wrapper with the
 # same ports.
 
-source flow/common/platform.tcl
-
-foreach lib [cell_libs $::env(CORNER)] {
-    read_liberty $lib
-}
-
 if {$::env(VIEW) eq "flat"} {
-    foreach lib $memory_libs {
+    source flow/common/flat_design.tcl
+} else {
+    source flow/common/platform.tcl
+    foreach lib [cell_libs $::env(CORNER)] {
         read_liberty $lib
     }
-    read_verilog $::env(SLICE_NETLIST)
-    read_verilog $::env(TOP_NETLIST)
-    link_design flow_exporter
-    read_spef $::env(TOP_SPEF)
-    foreach slice [get_cells -filter "ref_name == export_slice" *] {
-        read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
-    }
-} else {
+
     # The wrapper takes the top's port declarations from its netlist.
     set channel [open $::env(TOP_NETLIST)]
     set header {}
