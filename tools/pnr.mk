@@ -166,7 +166,7 @@ FLAT_INPUTS := SLICE_NETLIST=$(SLICE_FINAL)/export_slice.v SLICE_SPEF=$(SLICE_FI
 	TOP_NETLIST=$(TOP_FINAL)/flow_exporter.v TOP_SPEF=$(TOP_FINAL)/flow_exporter.spef
 FLAT_FILES := $(SLICE_FINAL)/export_slice.v $(SLICE_FINAL)/export_slice.spef \
 	$(TOP_FINAL)/flow_exporter.v $(TOP_FINAL)/flow_exporter.spef
-STAMP_flat := $(call stamp,flat,flow/common/platform.tcl flow/common/flat_timing.tcl constraints/flat_timing.sdc \
+STAMP_flat := $(call stamp,flat,flow/common/platform.tcl flow/common/flat_design.tcl flow/common/flat_timing.tcl constraints/flat_timing.sdc \
 	$(wildcard constraints/flow_exporter.*.sdc))
 # The log stays when the run fails; the target is a mark of a passing run.
 $(FLAT)/%.pass: $(FLAT_FILES) $(STAMP_flat)
@@ -189,7 +189,7 @@ flat-timing-bad: $(FLAT_FILES)
 # session (scripts/view_compare.py compares the two runs)
 VIEW_CHECK := $(PNR_BUILD)/view_check
 VIEW_TOLERANCE ?= 10
-STAMP_view_check := $(call stamp,view-check,flow/common/platform.tcl flow/common/view_check.tcl \
+STAMP_view_check := $(call stamp,view-check,flow/common/platform.tcl flow/common/flat_design.tcl flow/common/view_check.tcl \
 	constraints/flow_exporter.clocks.sdc)
 $(VIEW_CHECK)/%.flat.tsv: $(FLAT_FILES) $(STAMP_view_check)
 	$(call pnr_stage,flow_exporter,$(VIEW_CHECK)/$*.flat,VIEW=flat CORNER=$* $(FLAT_INPUTS),flow/common/view_check.tcl)
