@@ -46,3 +46,4 @@ R22,ed22bbf,flow_exporter,whole sign-off,+115.3,,+14.0,,0,175862 (die),SIGNOFF O
 R23,13805b2,both,hand-off views,+54.1 / +115.3,,+10.4 / +14.0,,0,16354 / 175862 (die),make handoff and make view-check on layouts identical to R22; top views against flat timing within 1.2 ps (SS) 0.8 (TT) 0.6 (FF)
 R24,2509420,export_slice,whole sign-off and release,+54.1,,+10.4,,0,16354 (die),release 1.0 from a clean checkout: SIGNOFF PASS (28 passed); --release SIGNOFF PASS (29 passed)
 R24,2509420,flow_exporter,whole sign-off and release,+115.3,,+14.0,,0,175862 (die),release 1.0 from a clean checkout: SIGNOFF OPEN (28 passed; open drc M4.W.3 tool row); --release SIGNOFF FAIL (29 passed; failed drc: M4.W.3)
+R25,6005cb1,flow_exporter,bench on RTL and gatesim,,,,,,,interface cases checked exactly: bench 16 of 16; coverage 100% lines and branches; mutants 28 of 30 and 18 of 20; gatesim 24 of 24 at both levels on the layouts of R22
