@@ -438,7 +438,12 @@ and M2 rails, M5 straps 0.216 um wide at a 2.7 um pitch and M6 straps at a
 memories: sign-off adds the specification's estimate to each macro's own
 Liberty power, which puts 3 to 6 mW into the template SRAM and each register
 file, and all of it enters through the M5 straps that cross their M4 supply
-bars. The top adds M8 and M9 straps over the whole die (each net's M8,
+bars. Each crossing lands with one row of cuts on an M4 pad 72 nm tall,
+flush with the bar's upper edge. The power via that the grid generator
+draws there has two rows on a pad as tall as the bar (96 nm), which is
+legal only where the memory's own layout merges with it, because M4.W.3
+forbids a height that is an even multiple of 24 nm. The slice's GDS must be
+clean without the memory's layout under it (R26). The top adds M8 and M9 straps over the whole die (each net's M8,
 1.2 um wide, every 10.8 um; its M9, 2.0 um wide, every 5.4 um), with via
 stacks down to the slices' M6 pins and the band's M6 straps. Macro power for the analysis is the specification's
 estimate: 3 mW for each 256x128, 1.5 mW for each 64x64 and 0.5 mW for each

@@ -1,12 +1,11 @@
-"""M4 width-multiple check of the top's GDS outside the slices' memories.
+"""M4 width-multiple check of the top's flattened GDS, memories included.
 
 The kit's rule M4.W.3 forbids an M4 shape whose vertical width is an even
 multiple of M4's minimum width (48, 96, ... 480 nm). The memories in each slice
-have no layout: their LEF supply bars are 96 nm tall, and the slice's vias land
-on them with pads of that height. At the slice, sign-off takes the memories as
-black boxes; at the top they are empty cells inside the slice's GDS, so those
-pads stand alone. This check runs the width rule on the whole flattened top,
-reports the markers inside the memories' outlines, and fails on any outside.
+have no layout, so at the top the slice's landings on their supply bars stand
+alone, where the slice's own run sees them merged with the memories' pins. This
+check runs the width rule on the whole flattened top, counts the markers inside
+and outside the memories' outlines, and fails on any marker.
 
 Usage: memory_m4_width.py TOP.gds TOP.def SLICE.def MEMORY.lef... [--out FILE]
 """
@@ -155,7 +154,9 @@ def main():
              f"M4 even-multiple width markers outside the memories {outside.count()}"]
     for edge in list(outside.each())[:10]:
         lines.append(f"outside at ({edge.p1.x * layout.dbu:.3f}, {edge.p1.y * layout.dbu:.3f})")
-    verdict = "PASS" if outside.is_empty() else "FAIL"
+    for edge in list(inside.each())[:10]:
+        lines.append(f"inside at ({edge.p1.x * layout.dbu:.3f}, {edge.p1.y * layout.dbu:.3f})")
+    verdict = "PASS" if markers.is_empty() else "FAIL"
     lines.append(f"MEMORY M4 WIDTH {verdict}")
     text = "\n".join(lines) + "\n"
     if arguments.out:
