@@ -153,3 +153,53 @@ latency-bad: $(SIM_CELL_MODELS)
 	@grep -q 'over the bound of 10' $(LATENCY_SIM)/latency_bad.log
 	@grep -q '^LATENCY FAIL' $(LATENCY_SIM)/latency_bad.log
 	@echo "latency check rejects tests/cases/latency_late_store.f as expected"
+
+# Invariants that the surviving mutants' arguments rest on, checked by probes
+# inside every slice during all runs of the testbench. invariants-bad shows a
+# check failing on a copy of the RTL whose merge keeps the whole rotated word
+# after a slot completes its word, which the testbench itself passes.
+INVARIANT_SIM := build/flow_exporter/sim/invariants
+INVARIANT_SOURCES := tb/flow_exporter_tb.sv tests/invariants/invariant_checks.sv tests/invariants/invariant_tb.sv
+INVARIANT_BAD_RTL := $(INVARIANT_SIM)/bad/rtl
+
+# $(call invariant_runs,RTL,RUNS,FOLDER): the harness on the RTL files, once
+# for each line of RUNS. A run passes when Poppy exits 0, the testbench
+# passed, no check failed and the last line is INVARIANTS PASS.
+invariant_runs = passed=0; failed=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+		log=$(3)/$$name.log; \
+		$(POPPY) sim --threads $(SIM_THREADS) --seed 1 --top invariant_tb $(1) \
+			$(foreach model,$(SIM_CELL_MODELS) $(MACRO_MODELS),-v $(model)) $(RTL_BENCH_SOURCES) $(INVARIANT_SOURCES) \
+			$$run +period_ns=1 > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL\|INVARIANT FAIL' $$log \
+				&& [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1)" = "INVARIANTS PASS" ]; then \
+			verdict=PASS; passed=$$((passed + 1)); else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		printf '%s %s\n' $$verdict $$name; \
+	done < $(2); \
+	grep -h '^invariant ' $(3)/*.log | awk '!($$2 in total) { order[++n] = $$2 } { total[$$2] += $$3 } \
+		END { for (i = 1; i <= n; i++) printf "invariant %-26s %9d checks in all runs\n", order[i], total[order[i]] }'; \
+	echo "invariants: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: invariants invariants-bad
+invariants: $(SIM_CELL_MODELS)
+	@rm -rf $(INVARIANT_SIM)/runs && mkdir -p $(INVARIANT_SIM)/runs
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/flow_exporter.json"))["bench"]["plusargs"]))' \
+		> $(INVARIANT_SIM)/runs.txt
+	@$(call invariant_runs,$(RTL_FILES),$(INVARIANT_SIM)/runs.txt,$(INVARIANT_SIM)/runs)
+
+invariants-bad: $(SIM_CELL_MODELS)
+	@rm -rf $(INVARIANT_SIM)/bad && mkdir -p $(INVARIANT_BAD_RTL)
+	@cp $(RTL_FILES) $(INVARIANT_BAD_RTL)/
+	@sed -f tests/cases/invariant_merge_whole_word.sed rtl/collector_merge.sv > $(INVARIANT_BAD_RTL)/collector_merge.sv
+	@if cmp -s rtl/collector_merge.sv $(INVARIANT_BAD_RTL)/collector_merge.sv; then \
+		echo "tests/cases/invariant_merge_whole_word.sed changed nothing"; exit 1; fi
+	@echo "+test=contention" > $(INVARIANT_SIM)/bad/runs.txt
+	@if ($(call invariant_runs,$(addprefix $(INVARIANT_BAD_RTL)/,$(notdir $(RTL_FILES))),$(INVARIANT_SIM)/bad/runs.txt,$(INVARIANT_SIM)/bad)) \
+			> $(INVARIANT_SIM)/bad/summary.txt; then \
+		cat $(INVARIANT_SIM)/bad/summary.txt; echo "invariant checks passed a merge that keeps the whole rotated word"; exit 1; fi
+	@grep -q '^invariants: 0 passed, 1 failed' $(INVARIANT_SIM)/bad/summary.txt
+	@grep -q '^BENCH PASS$$' '$(INVARIANT_SIM)/bad/test=contention.log'
+	@grep -m 1 'INVARIANT FAIL merge_zero_beyond_end ' '$(INVARIANT_SIM)/bad/test=contention.log'
+	@echo "invariant checks reject tests/cases/invariant_merge_whole_word.sed as expected, with the testbench passing"
