@@ -132,6 +132,12 @@ build/$(1)/final/routed.png: build/$(1)/final/$(1).def
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_image_rules,$(level))))
 
+# One slice landing on a memory's supply bar, with the bar's outline from the
+# memory's LEF
+LANDING_AT ?= 106.236 135.072
+build/export_slice/final/landing.png: build/export_slice/final/export_slice.gds build/export_slice/final/export_slice.def
+	$(PYTHON_EXE) scripts/landing_picture.py $^ $(MEMORY_LEFS) --at $(LANDING_AT) --out $@
+
 # The committed pictures of each level, placed and routed
 .PHONY: images
 images: $(foreach level,$(LEVELS),build/$(level)/pnr/placed.png build/$(level)/final/routed.png)
@@ -238,7 +244,7 @@ test:
 
 test-checks: early-export_slice early-flow_exporter equiv-bad equiv-placed-export_slice celllist celllist-bad \
 	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice check-floorplan-bad \
-	scan-shift-export_slice scan-shift-bad cells-flow_exporter reset-x reset-x-bad latency latency-bad
+	scan-shift-export_slice scan-shift-bad cells-flow_exporter reset-x reset-x-bad latency latency-bad invariants invariants-bad
 
 # Supply feed points of the top's bumps
 # The committed list must match the routed layout's M9 straps.
@@ -283,7 +289,7 @@ memory-m4-bad: build/flow_exporter/final/flow_exporter.gds
 own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad scan-shift-final \
 	memory-m4 memory-m4-bad latency latency-bad cells-eco-export_slice cells-eco-flow_exporter equiv-eco \
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
-	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad
+	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OPTIONS ?=
