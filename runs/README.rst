@@ -38,3 +38,5 @@ Records
 * ``R23_handoff_views.rst``: hand-off views of both levels, and the top's view against flat timing
 * ``R24_release_1_0.rst``: release 1.0 from a clean checkout, with the release runs
 * ``R25_interface_read.rst``: the interface specification read without the RTL, and what it settled
+* ``R26_memory_landings.rst``: the slice's landings on the memories' supply bars, and M4.W.3 at the top
+* ``R28_survivor_invariants.rst``: the invariants behind the surviving mutants, checked inside the slices

@@ -3,7 +3,8 @@
 Reads setup.rpt and hold.rpt of every mode and corner under the run's timing
 folder and lists, for each mode and check, the endpoints with the least slack
 over all corners and path groups: start, end, slack and the cells on the
-path (the launching register or port's buffer and each gate after it). A
+path (the launching register and each gate after it, or each gate after an
+input port). A
 report that holds no path, or a path without a slack line, stops the listing.
 
 Usage: worst_paths.py TIMING_FOLDER [--count N] [--out FILE]
@@ -34,12 +35,14 @@ def paths(report):
         arrival = block.split("data arrival time")[0]
         if not end or not group or not slack:
             fail(f"a path in {report} lacks its endpoint, group or slack")
+        # The clock's own buffers come before the launching register's clock pin.
         instances = []
         for pin in re.findall(r"[v^] (\S+)/\S+ \((\w+)\)", arrival):
             if pin[0] not in instances:
                 instances.append(pin[0])
-        endpoint_instance = end.group(1)
-        cells = len([name for name in instances if name != endpoint_instance])
+        if start in instances:
+            instances = instances[instances.index(start):]
+        cells = len([name for name in instances if name != end.group(1)])
         found.append({"start": start, "end": end.group(1), "group": group.group(1).strip(),
                       "slack_ps": float(slack.group(1)) * 1000, "cells": cells})
     if not found:
