@@ -39,4 +39,6 @@ Records
 * ``R24_release_1_0.rst``: release 1.0 from a clean checkout, with the release runs
 * ``R25_interface_read.rst``: the interface specification read without the RTL, and what it settled
 * ``R26_memory_landings.rst``: the slice's landings on the memories' supply bars, and M4.W.3 at the top
+* ``R27_drc_windows.rst``: drc on four further window samples at each level
 * ``R28_survivor_invariants.rst``: the invariants behind the surviving mutants, checked inside the slices
+* ``R29_release_1_1.rst``: release 1.1, both levels at SIGNOFF PASS, with the worst endpoints

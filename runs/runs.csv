@@ -50,3 +50,7 @@ R25,6005cb1,flow_exporter,bench on RTL and gatesim,,,,,,,interface cases checked
 R26,50b7855,export_slice,whole sign-off,+54.1,,+10.4,,0,16354 (die),memory landings one cut on a 72 nm pad: SIGNOFF PASS (29 passed); drop 0.424% / 0.403% (was 0.398% / 0.381%)
 R26,50b7855,flow_exporter,whole sign-off (beside the slice's run),+115.3,,+14.0,,0,175862 (die),drc passes with no M4.W.3 marker; levels and record failed because the slice's run had not finished; power and drop left the slices out
 R28,b8797ca,flow_exporter,invariant probes on RTL,,,,,,,8 invariants in all 12 testbench runs: 12 passed; no check fires on a survivor's own mutant; each fires on a change that breaks it; sign-off mutants unchanged (slice 28 of 30 and 17 of 20; top 28 of 30 and 18 of 20)
+R27,50b7855,export_slice,drc with four further seeds,,,,,0,,each seed passes with stock rules only; five runs cover 97 of 165 windows (58.8%)
+R27,50b7855,flow_exporter,drc with four further seeds,,,,,0,,each seed passes with stock rules only and no M4.W.3 marker; five runs cover 721 of 1776 windows (40.6%)
+R29,267a904,export_slice,whole sign-off and release,+54.1,,+10.4,,0,16354 (die),release 1.1 from a clean checkout: SIGNOFF PASS (28 passed); --release SIGNOFF PASS (29 passed); drop 0.424% / 0.403%
+R29,267a904,flow_exporter,whole sign-off and release,+115.3,,+14.0,,0,175862 (die),release 1.1 from a clean checkout: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); drop 1.71% / 1.70%

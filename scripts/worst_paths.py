@@ -33,6 +33,9 @@ def paths(report):
         group = re.search(r"^Path Group: (.+)$", block, re.M)
         slack = re.search(r"^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
         arrival = block.split("data arrival time")[0]
+        port = re.search(rf"{re.escape(start)} \((in|inout)\)\n", arrival)
+        if port:
+            arrival = arrival[port.end():]
         if not end or not group or not slack:
             fail(f"a path in {report} lacks its endpoint, group or slack")
         # The clock's own buffers come before the launching register's clock pin.
