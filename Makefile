@@ -23,6 +23,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/eco.mk
 
 .PHONY: all
 all: route-export_slice views-export_slice gds-export_slice route-flow_exporter gds-flow_exporter
@@ -283,6 +284,39 @@ memory-m4-bad: build/flow_exporter/final/flow_exporter.gds
 	grep -q '^MEMORY M4 WIDTH FAIL' build/cases/m4_pad.txt
 	echo "memory M4 check rejects the pad in the corner as expected"
 
+# Release 1.2 ECO sources
+# The released RTL, testbench and model stay as they are. A copy of them
+# takes the patches in eco/, and the ECO's synthesis, sign-off and benches
+# read the copy.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SRC := build/eco/src
+ECO_COPIED := $(RTL_FILES) $(MACRO_MODELS) $(wildcard tb/*) $(wildcard model/*)
+STAMP_eco_src := $(call stamp,eco-src,$(ECO_PATCHES) $(ECO_COPIED))
+$(ECO_SRC)/patched.txt: $(STAMP_eco_src)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $(patch) > /dev/null &&) true
+	$(foreach patch,$(ECO_PATCHES),echo $(patch) $$(sha256sum < $(patch) | cut -c1-16) >> $@;)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched.txt
+
+# GDS of the changed slice, and the released top's layout with it
+ECO_SLICE_GDS := build/eco/export_slice/final/export_slice.gds
+ECO_TOP_FINAL := build/eco/flow_exporter/final
+$(ECO_SLICE_GDS): build/eco/export_slice/final/export_slice.def flow/common/gds_merge.py
+	$(call gds_merge,$(MEMORY_LEFS),$<,export_slice,$@)
+
+$(ECO_TOP_FINAL)/flow_exporter.%: build/flow_exporter/final/flow_exporter.%
+	@mkdir -p $(@D) && cp $< $@
+
+$(ECO_TOP_FINAL)/flow_exporter.gds: $(ECO_TOP_FINAL)/flow_exporter.def $(ECO_SLICE_GDS) $(ECO_SLICE_LEF) flow/common/gds_merge.py
+	$(call gds_merge,$(ECO_SLICE_LEF),$< --block $(ECO_SLICE_GDS),flow_exporter,$@)
+
+.PHONY: eco
+eco: eco-route-export_slice eco-views-export_slice $(ECO_SLICE_GDS) synth-eco \
+	$(foreach suffix,def v spef,$(ECO_TOP_FINAL)/flow_exporter.$(suffix)) $(ECO_TOP_FINAL)/flow_exporter.gds eco-views-flow_exporter
+
 # Whole sign-off of both levels, slice first, and the project's own checks
 # on the final layouts
 .PHONY: signoff own-checks
@@ -291,8 +325,42 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
 	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad
 
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
+# The project's own checks of the release 1.2 ECO: cell report of the
+# changed slice (the top's netlist is the released one), equivalence with
+# the patched RTL, scan shift through the changed chain and flat timing with
+# the changed slice, each with its bad case
+.PHONY: eco-checks cells-eco-final
+cells-eco-final: build/eco/export_slice/final/export_slice.v
+	tclsh scripts/cell_report.tcl -out build/eco/export_slice/final/cells.txt $<
+
+eco-checks: cells-eco-final eco-equiv eco-equiv-bad eco-scan-shift eco-scan-shift-bad eco-flat-timing
+
+# Hand-off views of release 1.2: the changed slice, and the top's released
+# layout with the changed slice's GDS and views
+.PHONY: handoff-eco
+handoff-eco: eco
+	rm -rf build/handoff/eco && mkdir -p build/handoff/eco/export_slice build/handoff/eco/flow_exporter
+	cp build/eco/export_slice/final/export_slice.gds build/eco/export_slice/final/export_slice.def \
+		build/eco/export_slice/final/export_slice.v build/eco/export_slice/views/export_slice.lef \
+		build/eco/export_slice/views/export_slice.func.sdc build/eco/export_slice/views/export_slice.shift.sdc \
+		build/handoff/eco/export_slice/
+	cp $(ECO_TOP_FINAL)/flow_exporter.gds $(ECO_TOP_FINAL)/flow_exporter.def $(ECO_TOP_FINAL)/flow_exporter.v \
+		build/eco/flow_exporter/views/flow_exporter.lef build/eco/flow_exporter/views/flow_exporter.func.sdc \
+		build/eco/flow_exporter/views/flow_exporter.shift.sdc build/handoff/eco/flow_exporter/
+	$(foreach corner,$(CORNERS_ALL),cp build/eco/export_slice/views/export_slice_$(corner).lib build/handoff/eco/export_slice/ && \
+		cp build/eco/export_slice/final/export_slice.spef build/handoff/eco/export_slice/export_slice_$(corner).spef && \
+		cp build/eco/flow_exporter/views/flow_exporter_$(corner).lib build/handoff/eco/flow_exporter/ && \
+		cp $(ECO_TOP_FINAL)/flow_exporter.spef build/handoff/eco/flow_exporter/flow_exporter_$(corner).spef &&) true
+	tclsh scripts/cell_report.tcl -out build/handoff/eco/export_slice/cells_synthesized.txt build/eco/export_slice/synth/export_slice.v > /dev/null
+	tclsh scripts/cell_report.tcl -out build/handoff/eco/export_slice/cells_final.txt build/eco/export_slice/final/export_slice.v > /dev/null
+	tclsh scripts/cell_report.tcl -out build/handoff/eco/flow_exporter/cells_final.txt $(ECO_TOP_FINAL)/flow_exporter.v > /dev/null
+	grep -H -E '^(unapproved instances|SLVT share)' build/handoff/eco/*/cells_*.txt
+
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run. The release
+# 1.1 levels go first, then the release 1.2 ECO of each.
 SIGNOFF_OPTIONS ?=
-signoff: all own-checks
+signoff: all own-checks eco eco-checks
 	signoff run signoff/export_slice.toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/flow_exporter.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/export_slice_eco.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/flow_exporter_eco.toml $(SIGNOFF_OPTIONS)

@@ -1,0 +1,191 @@
+# flow_exporter, release 1.2: the released top layout with the slice of the
+# tick-timeout ECO
+include = ["signoff/flow_exporter.limits.toml", "signoff/flow_exporter.bumps.toml"]
+design = "designs/flow_exporter_eco.json"
+
+[files]
+synth = "build/flow_exporter/synth/flow_exporter.v"
+def = "build/eco/flow_exporter/final/flow_exporter.def"
+gds = "build/eco/flow_exporter/final/flow_exporter.gds"
+
+# The top's layout is the released one: only the slices' GDS and views change.
+[frozen]
+start = "build/flow_exporter/final/flow_exporter.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flow_exporter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flow_exporter.shift.sdc"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/macros/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "export_slice"
+lef = "build/eco/export_slice/views/export_slice.lef"
+gds = "build/eco/export_slice/final/export_slice.gds"
+lib = { slow = "build/eco/export_slice/views/export_slice_slow.lib", fast = "build/eco/export_slice/views/export_slice_fast.lib", typical = "build/eco/export_slice/views/export_slice_typical.lib" }
+
+# Scan and shift-mode port budgets, and the ports' drivers and loads. The
+# functional budgets of rec* and exp* are the specification's, in the
+# included limits.
+[[timing.port]]
+name = "scan*"
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "rec*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "exp*"
+modes = ["shift"]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan is added after synthesis, as in the slice.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "asynchronous core reset input, released through the two-flop synchronizer of reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_inj_n"]
+reason = "asynchronous inject reset input, released through the two-flop synchronizer of reset_sync"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+reason = "scan inputs move only in shift mode; in functional mode scan_en holds every scan flop on its D input, so nothing reads them"
+
+# Mutants only in the changed module. The others are as in release 1.1,
+# whose sign-off ran their mutants.
+[[mutants.keep]]
+module = "bit_synchronizer"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "byte_compactor"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "byte_rotator"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "collector_merge"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "drain_engine"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "export_arbiter"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "export_queue"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "export_slice"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "flow_exporter"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "message_buffer"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "offset_tracker"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "record_distributor"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "record_ingress"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "regfile_64x64"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "slice_ingress"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "sram_256x128"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "sram_32x46"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "template_table"
+reason = "unchanged since release 1.1, whose mutants ran there"
+
+[[mutants.keep]]
+module = "top_config"
+reason = "unchanged since release 1.1, whose mutants ran there"
