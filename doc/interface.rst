@@ -146,7 +146,8 @@ Opcode Name              Payload and effect
                          staging register and change nothing else.
 2      header, part 1    Collector in ``meta[5:0]``. Data bytes 0 to 29 are
                          header bytes 32 to 61, and ``data[255:240]`` is the
-                         inactivity timeout in core cycles (0: no timeout). If
+                         inactivity timeout in ticks of 1,024 core cycles (0:
+                         no timeout, see Inactivity timeout). If
                          the staging register holds part 0 of the same
                          collector, the whole header is committed as described
                          below; otherwise the packet is dropped. The staging
@@ -272,18 +273,63 @@ Every close needs the collector's other half free. While that half is busy:
   the flush waits behind it, with every word behind it, and goes into the
   next message. Words ahead of such a record, to the other collector for
   instance, go on.
-* An expired timer waits. A record that reaches the collector before the
-  half is free is added to the open message and restarts the timer, so no
-  close happens.
+* An expired timer waits. A record accepted at least 4 edges before the
+  other half is free is added to the open message and restarts the timer,
+  so no close happens.
 
-The timer restarts in the cycle in which a record is added. With a timeout
-of *T* cycles and no word waiting in the slice, the next record joins the
-open message if it is accepted at most *T* + 2 cycles after the collector's
-previous record, or *T* + 3 cycles when that record took the extra cycle of
-a set header (see Sets). Otherwise the message is closed first and the
-record opens the next one. A close of the other collector of the slice in
-the same cycle, or the collector's other half still draining, delays the
-timer's close.
+Inactivity timeout
+~~~~~~~~~~~~~~~~~~
+
+The timeout counts ticks of 1,024 core cycles. Each slice has one tick
+counter, shared by its collectors, which the core reset clears and which
+then runs freely. Counting edges of the rise as under Resets, the core
+reset ends at edge 26, and a tick falls on every 1,024th edge after it:
+edges 1,050, 2,074, 3,098 and so on (26 + 1,024 *k* for *k* = 1, 2 and so
+on).
+
+A collector's timer restarts at the edge at which a record is added to it.
+For a record that the slice takes in the cycle after its acceptance, with
+no word waiting in the slice, that is 6 edges after the record was
+accepted, or 7 when the record took the extra cycle of a set header (see
+Sets). Each cycle that the record waits to be taken (behind the round robin
+or an earlier word of its stream) or waits in the slice moves the restart
+one edge later. A timeout of *T* ticks expires at the *T*-th tick edge after the
+restart edge, and a restart that falls on a tick edge does not count that
+tick. The timer of a message whose last record was added at restart edge
+*R* therefore expires between 1,024 (*T* - 1) + 1 and 1,024 *T* edges after
+*R*. The longest timeout, 65,535 ticks, is about 67 ms at 1.0 GHz.
+
+The next record to the collector, taken in the cycle after its acceptance
+with no word waiting in the slice, joins the open message if it is
+accepted at the expiry edge minus 4 or earlier. Accepted at the expiry edge
+minus 3 or later, it finds the message closed and opens the next one. Each
+cycle that it waits to be taken moves its last joining edge one edge
+earlier. The collector's other half still draining delays the timer's
+close (see above), and so does a close of the other collector of the slice
+in the same cycle. When both collectors of a slice expire at the same tick
+edge and both can close, collector 0 closes first and collector 1 one
+cycle later, so a record to collector 1 then still joins if accepted at the
+expiry edge minus 3, and collector 0's message leaves first. For a timeout
+of one tick:
+
+============================== ============ ============ ======================
+Previous record accepted       Restart edge Expiry edge  Next record joins up
+at edge                                                  to edge
+============================== ============ ============ ======================
+1,043                          1,049        1,050        1,046
+1,044                          1,050 (tick) 2,074        2,070
+1,045                          1,051        2,074        2,070
+1,043, with a set header       1,050 (tick) 2,074        2,070
+============================== ============ ============ ======================
+
+With a timeout of two ticks, each expiry edge of the table is 1,024 edges
+later. A core reset in mid-count clears the tick counter and every timer
+and timeout, and the ticks start again from the end of that reset.
+
+Releases 1.0 and 1.1 count the timeout in core cycles. There a timeout of
+*T* cycles expires *T* edges after the restart edge, so the next record
+joins if it is accepted at most *T* + 2 edges after the previous record, or
+*T* + 3 after a set header.
 
 The export bus
 --------------
@@ -383,10 +429,13 @@ Order and outcomes where requests meet
    * - Record and flush on one collector
      - A record taken before the flush stays in the closed message, and one
        taken after it goes into the next.
-   * - Record and timeout of *T* cycles on one collector
-     - The record joins the message if accepted at most *T* + 2 cycles after
-       the previous one (*T* + 3 after a set header), else it opens the next
-       message.
+   * - Record and timeout of *T* ticks on one collector
+     - With the record taken in the cycle after its acceptance and no word
+       waiting in the slice, it joins the message if accepted at the
+       timer's expiry edge minus 4 or earlier, else it opens the next
+       message (see Inactivity timeout).
+   * - Timeouts of both collectors of a slice at the same tick edge
+     - Collector 0 closes first and collector 1 one cycle later.
    * - Template write while records using it are in flight
      - Records taken before it use the old template, those taken after it the
        new one, never a mix.
@@ -437,9 +486,9 @@ distribution stages and the port flop. No word is accepted between edges 6
 of the fall and 27 of the rise.
 
 * Core reset clears every template and collector valid bit, the staging
-  register, every collector's open and closed messages, the sequence
-  numbers and the round robin of each slice, and sets the export time to
-  zero. A message whose last word and descriptor were in its export queue
+  register, every collector's open and closed messages, timeout and timer,
+  the sequence numbers, the tick counter and the round robin of each slice,
+  and sets the export time to zero. A message whose last word and descriptor were in its export queue
   at edge 6 is sent whole, and the export bus keeps running through the
   reset. Every other word accepted up to and including edge 6 is lost
   wherever it waits (skid buffer, slice input, open or closed half, drain),
@@ -598,3 +647,10 @@ document leaves open.
      - any timer close on a collector with a timeout, and one within 3
        cycles of the timeout on the collector that the timer_flush run holds
        to it
+   * - Record taken while the slice's drain reads the message buffer
+     - whether the record waits a cycle for the drain
+     - a restart one edge later, and so, next to a tick edge, an expiry at
+       either of two tick edges
+   * - Expired timer waiting for the other half
+     - when the drain frees the half
+     - either outcome for a record accepted while the expired timer waits

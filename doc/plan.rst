@@ -118,8 +118,8 @@ Offset and close (cycle 6)
 
 ``offset_tracker`` keeps, per collector, the filling half, the byte count of
 the open message (62 plus the bytes appended), the set count, the open set's
-template ID, each set's start position and length, the record count, and the
-inactivity timer. The template SRAM delivers the record's mask, length and
+template ID and each set's start position and length. The record count and
+the inactivity timer are in ``collector_state``. The template SRAM delivers the record's mask, length and
 ID at the start of cycle 6. The byte count advances by the length, and the
 new offset (byte count modulo 32) and word pointer are registered for cycle
 8, together with their decoded byte-select masks in replicated flops, so
@@ -140,7 +140,9 @@ land in a closed half:
 Flush and timer closes also wait while the slot now in cycle 5 might close
 the same collector, and while a set-header slot's record is still to come.
 Any slot of the collector in cycle 6, a set-header slot included, restarts
-its timer. After a template write every collector's last issued template is
+its timer. From release 1.2 the timers count ticks of 1,024 cycles. One
+ten-bit counter a slice, cleared by the core reset, gives the tick, and a
+restart in the cycle of a tick does not count it. After a template write every collector's last issued template is
 forgotten, so the next record to each sends a set-header slot, which
 appends nothing if the template ID has not changed.
 
@@ -423,6 +425,12 @@ failing test, and is listed here with that reason.
   now arm once a reset has held for twelve cycles in a row; a real reset is
   stretched to at least 21. Only code outside synthesis changed, so the
   netlists are the same.
+* Inactivity timeout in ticks of 1,024 cycles (release 1.2). Reason: the
+  longest timeout in cycles, 65.5 us at 1.0 GHz, is far below what an
+  exporter needs for idle flows; in ticks it reaches about 67 ms. The
+  released RTL stays as it is. The change is a patch in ``eco/``, applied to
+  a copy, and is built as an ECO on the released layout (see Release 1.2
+  ECO).
 
 Power
 -----
@@ -462,11 +470,14 @@ so each chain inverts once per flop.
 ============== ============ =================== ==========================
 Level          Chains       Flops a chain        Ports
 ============== ============ =================== ==========================
-export_slice   8 clk_core   1,045 or 1,046       scan_in/out 0 to 7
+export_slice   8 clk_core   1,045 or 1,046 (a) scan_in/out 0 to 7
 export_slice   1 clk_inj    329                  scan_in/out 8
 flow_exporter  4 clk_core   1,697 or 1,698       scan_in/out 72 to 75
 flow_exporter  2 clk_inj    2,178 or 2,179       scan_in/out 76 and 77
 ============== ============ =================== ==========================
+
+(a) From release 1.2 the chain that takes the tick counter has ten flops
+more.
 
 The slices' chains go straight from the top's scan ports to the slices'
 ports, so the top has 78 chains in all. Clock gates are ICG cells behind the
@@ -474,6 +485,49 @@ ports, so the top has 78 chains in all. Clock gates are ICG cells behind the
 pipeline stages, the FIFO and skid entries, the residue and closing-residue
 words, the merge selects, the header and snapshot registers and the output
 words.
+
+Release 1.2 ECO
+---------------
+
+The tick timeout of release 1.2 is built as a functional ECO on the routed
+slice of release 1.1, so that the slice keeps its ports, pins, outline and
+placement and the top keeps its whole layout. The released netlist loads
+each collector's 16 timer registers through one OR of the reset, the
+collector's slot in cycle 6 and the timer's nonzero detect, since synthesis
+read the timer as a register with an enable. The new RTL only adds the tick
+to the count-down condition. The ECO therefore puts each collector's timer
+registers behind a clock gate of their own, whose enable is the OR of the
+tick, the slot and the reset. While the gate is shut the timer keeps its
+value, and while it is open the released logic gives the next value as
+before. The gate takes its clock one level up the tree, from the net that
+drives the leaf buffer of most of the timers, so that the gate stands in
+for that buffer and the timers keep about their arrival. The tick counter
+is ten scan flops with an increment and a synchronous clear, placed between
+the two collectors' timers, clocked from the nearest of their former
+leaves, and stitched into the nearest clk_core chain in front of its next
+register.
+
+The estimate made from the change before the ECO ran:
+
+==================== ======== =============================================
+Figure               Estimate From
+==================== ======== =============================================
+cells added          43       10 flops, 29 cells of increment, clear and
+                              tick detect, an OR and a clock gate for each
+                              collector
+hold buffers         20       at most, for the counter's scan and clear
+                              paths and the gated timers' inputs
+cells moved          0        every released cell is locked while the new
+                              cells are placed
+nets routed again    58       43 new nets and 15 released ones whose pins
+                              change (reset, two slots, the clock nets that
+                              lose or gain pins, scan enables and the chain
+                              link)
+nets, router margin  22       neighbours that the detailed router rips up
+==================== ======== =============================================
+
+The sign-off goals of the ECO's configuration are set from this estimate:
+at most 63 cells added, none moved and at most 80 nets routed again.
 
 Approved cell list
 ------------------
