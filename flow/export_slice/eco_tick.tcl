@@ -244,12 +244,14 @@ proc connect {inst pin net} {
 }
 
 # Counter registers, named as synthesis names them, with their outputs low
-# while the count bit is high
+# while the count bit is high. The database keeps a bracket inside a name
+# escaped, as the released registers have it, so that DEF and Verilog
+# write the name as one identifier.
 set reset_net [dict get [lindex $collectors 0] reset]
 set count_low {}
 set counter {}
 for {set bit 0} {$bit < $counter_bits} {incr bit} {
-    set flop [add_cell $flop_master "u_collectors.tick_count\[$bit\]\$_DFF_P_"]
+    set flop [add_cell $flop_master "u_collectors.tick_count\\\[$bit\\\]\$_DFF_P_"]
     set net [add_net eco_tick_count_n_$bit]
     connect $flop QN $net
     lappend counter $flop
