@@ -207,10 +207,14 @@ early-export_slice: $(SLICE_PLACED)
 early-flow_exporter: build/flow_exporter/synth/flow_exporter.v
 	signoff run signoff/flow_exporter.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early-flow_exporter
 
-# Function: the bench on the RTL, its mutants and coverage
-.PHONY: function
+# Function: the bench on the RTL, its mutants and coverage, and the patched
+# bench on the patched RTL of release 1.2
+.PHONY: function function-eco
 function:
 	signoff run signoff/flow_exporter.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+function-eco: eco-src
+	signoff run signoff/flow_exporter_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function-eco
 
 # Placed-netlist equivalence, scan held off
 .PHONY: equiv-placed equiv-placed-export_slice equiv-placed-flow_exporter
@@ -242,6 +246,7 @@ test:
 	$(MAKE) -j $(TEST_JOBS) $(SLICE_PLACED) build/flow_exporter/synth/flow_exporter.v
 	$(MAKE) -j $(TEST_JOBS) test-checks SIGNOFF_JOBS=4
 	$(MAKE) function SIGNOFF_JOBS=8
+	$(MAKE) function-eco SIGNOFF_JOBS=8
 
 test-checks: early-export_slice early-flow_exporter equiv-bad equiv-placed-export_slice celllist celllist-bad \
 	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice check-floorplan-bad \
@@ -325,6 +330,20 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
 	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad
 
+# The release 1.1 layout that make builds is byte for byte the release's,
+# whose hashes come from a clean build of its commit. The bad case offers
+# the changed slice's GDS in its place.
+RELEASE_1_1_FILES := build/export_slice/final/export_slice.gds build/flow_exporter/final/flow_exporter.gds \
+	build/export_slice/final/export_slice.def build/flow_exporter/final/flow_exporter.def
+.PHONY: release-1-1-check release-1-1-check-bad
+release-1-1-check: $(RELEASE_1_1_FILES)
+	grep -v '^#' eco/release_1_1.sha256 | (cd build && sha256sum --check --strict)
+
+release-1-1-check-bad: $(RELEASE_1_1_FILES) $(ECO_SLICE_GDS)
+	if grep -v '^#' eco/release_1_1.sha256 | sed 's# export_slice/final/# eco/export_slice/final/#' \
+		| (cd build && sha256sum --check --strict); then echo "release check passed the changed slice's GDS"; exit 1; fi
+	echo "release check rejects the changed slice's GDS as expected"
+
 # The project's own checks of the release 1.2 ECO: cell report of the
 # changed slice (the top's netlist is the released one), equivalence with
 # the patched RTL, scan shift through the changed chain and flat timing with
@@ -333,7 +352,8 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 cells-eco-final: build/eco/export_slice/final/export_slice.v
 	tclsh scripts/cell_report.tcl -out build/eco/export_slice/final/cells.txt $<
 
-eco-checks: cells-eco-final eco-equiv eco-equiv-bad eco-scan-shift eco-scan-shift-bad eco-flat-timing
+eco-checks: release-1-1-check release-1-1-check-bad cells-eco-final eco-equiv eco-equiv-bad eco-scan-shift eco-scan-shift-bad \
+	eco-flat-timing
 
 # Hand-off views of release 1.2: the changed slice, and the top's released
 # layout with the changed slice's GDS and views
@@ -355,6 +375,13 @@ handoff-eco: eco
 	tclsh scripts/cell_report.tcl -out build/handoff/eco/export_slice/cells_final.txt build/eco/export_slice/final/export_slice.v > /dev/null
 	tclsh scripts/cell_report.tcl -out build/handoff/eco/flow_exporter/cells_final.txt $(ECO_TOP_FINAL)/flow_exporter.v > /dev/null
 	grep -H -E '^(unapproved instances|SLVT share)' build/handoff/eco/*/cells_*.txt
+
+# The release 1.2 ECO alone: the release 1.1 build, the ECO, its own checks
+# and the sign-off of each level's ECO configuration, slice first
+.PHONY: signoff-eco
+signoff-eco: eco eco-checks
+	signoff run signoff/export_slice_eco.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/flow_exporter_eco.toml $(SIGNOFF_OPTIONS)
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run. The release
 # 1.1 levels go first, then the release 1.2 ECO of each.

@@ -103,8 +103,9 @@ scheme = "qualified"
 from = ["u_queue.g_descriptor[*].words", "u_queue.g_descriptor[*].empty"]
 reason = "descriptor FIFO entries, written a core cycle before the Gray descriptor pointer that makes them visible, and read only behind that pointer's synchronized copy"
 
-# Mutants only in the changed module. The others are as in release 1.1,
-# whose sign-off ran their mutants.
+# Mutants only in the changed module and the top module, which sign-off
+# can't keep. The others are as in release 1.1, whose sign-off ran their
+# mutants.
 [[mutants.keep]]
 module = "bit_synchronizer"
 reason = "unchanged since release 1.1, whose mutants ran there"
@@ -131,10 +132,6 @@ reason = "unchanged since release 1.1, whose mutants ran there"
 
 [[mutants.keep]]
 module = "export_queue"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "export_slice"
 reason = "unchanged since release 1.1, whose mutants ran there"
 
 [[mutants.keep]]

@@ -104,8 +104,9 @@ from = ["scan_in"]
 to = ["u_slice_*.scan_in"]
 reason = "scan inputs move only in shift mode; in functional mode scan_en holds every scan flop on its D input, so nothing reads them"
 
-# Mutants only in the changed module. The others are as in release 1.1,
-# whose sign-off ran their mutants.
+# Mutants only in the changed module and the top module, which sign-off
+# can't keep. The others are as in release 1.1, whose sign-off ran their
+# mutants.
 [[mutants.keep]]
 module = "bit_synchronizer"
 reason = "unchanged since release 1.1, whose mutants ran there"
@@ -140,10 +141,6 @@ reason = "unchanged since release 1.1, whose mutants ran there"
 
 [[mutants.keep]]
 module = "export_slice"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "flow_exporter"
 reason = "unchanged since release 1.1, whose mutants ran there"
 
 [[mutants.keep]]
