@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed twice against the requirements, by working concrete
 cases through it. The first round (R1 to R13) came before any design work,
-the second (S1 to S5) after the first plan was written. Each row gives the
+the second (S1 to S5) after the first plan was written. The change of
+release 1.2, the inactivity timeout in ticks, was reviewed against the
+interface specification and the RTL patch alone (E1 to E8, below the
+table's earlier rows). Each row gives the
 failing case, its severity, what was changed and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument; the bench is
 ``tb/flow_exporter_tb.sv``.
@@ -158,3 +161,104 @@ it. Bench runs are named by their ``+test=`` argument; the bench is
        arbiter grants only from a per-slice FIFO of announcements.
      - ``workload``, ``backpressure``; RTL assertions on the announcement
        FIFOs
+   * - E1
+     - Timeout of 1 tick, previous record accepted at edge 1,045 (expiry at
+       2,074). The outcomes table said a record joins if accepted "at most
+       4 edges before the expiry edge", so a record at 1,500 would open a
+       new message and one at 2,072 would join; the RTL does the opposite.
+     - document
+     - The row says "at the expiry edge minus 4 or earlier", with the
+       conditions on waits.
+     - ``timer_flush``: 24 exact pairs at the expiry edge minus 4 (joins)
+       and minus 3 (opens)
+   * - E2
+     - The verification table still listed the cycle rule (*T* + 2 and
+       *T* + 3 cycles). With 1 tick and the previous record at 1,045, that
+       rule checks 1,048 and 1,049, while the first record to open a new
+       message comes at 2,071.
+     - document
+     - The rows list the tick windows that the bench checks.
+     - ``timer_flush``
+   * - E3
+     - Two records accepted at edge 1,043 on streams 1 and 2 of one slice,
+       to collectors 1 and 0. The slice takes stream 1 first, so collector
+       0's record restarts its timer at 1,050, a tick edge, and its timer
+       expires at 2,074, not 1,050. The document counted the restart from
+       acceptance.
+     - document
+     - Restart and last joining edge are counted from the cycle in which
+       the slice takes the record; each cycle of waiting moves them by one.
+     - ``timer_flush``: two records to the two collectors of slice 2
+       accepted at the same edge, the one taken second restarting on a
+       tick, with the next records at the edges that join or open only
+       because of the late take
+   * - E4
+     - Both collectors of a slice with a timeout of 1 tick, restarts at
+       1,051 and 1,052, both expire at 2,074. Only one close a cycle is
+       made, and the document did not say which collector goes first, nor
+       whether a record to the other at the expiry edge minus 3 joins.
+     - document
+     - Collector 0 closes first and collector 1 a cycle later, so a record
+       to collector 1 at the expiry edge minus 3 still joins; collector
+       0's message leaves first.
+     - ``timer_flush``: both collectors of slice 3 with 2 ticks expiring at
+       one edge, records to collector 1 at the expiry edge minus 3 (joins)
+       and minus 2 (opens), and the order of the two messages on the bus
+   * - E5
+     - Collector 1 drains while a record to collector 0 is accepted at
+       1,043. The drain's read cycles may hold the record a cycle, so its
+       restart falls at 1,049 or 1,050 and its timer expires at 1,050 or
+       2,074. The ports do not show which.
+     - document
+     - A row in the table of outcomes that the ports do not fix.
+     - not tested: ``timer_flush`` keeps drains away from its windows, and
+       the other runs accept any timer close
+   * - E6
+     - An expired timer waits for the other half, busy up to edge 2,100. A
+       record accepted at 2,096 joins although it reaches the collector
+       after the half is free; the text said "before the half is free".
+     - document
+     - "A record accepted at least 4 edges before the other half is free
+       joins"; the moment the half is freed is listed as not seen at the
+       ports.
+     - ``closes``: an expired timer waiting, a record after the expiry
+       joining, the restarted timer's windows once the half is free
+   * - E7
+     - The tick edges were given as 26 + 1,024 *k*, which with *k* = 0
+       names edge 26, where the counter is still held in reset.
+     - document
+     - *k* = 1, 2 and so on.
+     - ``timer_flush``: the first windows after a reset, on the ticks at
+       1,050 and 2,074
+   * - E8
+     - The plan had no entry for the RTL change, gave 1,045 or 1,046 flops
+       for every clk_core chain, and placed the timer in ``offset_tracker``.
+     - document
+     - RTL freeze entry, a note on the chain that takes the ten counter
+       flops, the timer in ``collector_state``, and a section on the ECO.
+     - ``make eco-scan-shift``: chain 4 of the changed slice with 1,056
+       flops
+
+   * - E9
+     - Found by a probe of the bench for E4, in cycles of the run. Slice 3
+       with 2 ticks, collector 0 expiring at cycle 44,079. A record with a
+       new template to collector 1 at 44,074 puts its set-header slot in
+       cycle 6 just after the expiry, which holds collector 0's close a
+       cycle, so collector 0's record at 44,076 (the expiry edge minus 3)
+       joins. The document said
+       it opens the next message. The same holds for a record to a
+       collector whose open message holds more than 960 bytes.
+     - document
+     - The document lists these slots among what holds a timer's close,
+       with the cycle in which they count.
+     - ``timer_flush``
+
+The review found no fault in the RTL change. It worked these cases edge by
+edge and found the document's windows right for them: restarts one edge
+before, on and one edge after a tick (1,043, 1,044 and 1,045, and 1,042 and
+1,043 with a set header, for timeouts of 1 and 2 ticks); a timeout of 1
+tick, which can close a message 8 edges after its last record; an expired
+timer waiting for the other half, with a record during the wait restarting
+it; and a core reset in mid-count, after which the ticks start again from
+the new reset's edge 26 and no timer closes until the header is committed
+again.

@@ -41,6 +41,15 @@ the same extraction. The constraint files are the project's constraints as
 the layout resolves them: each port budget names the register that the
 budget counts from, so the files need no helper script.
 
+Release 1.2 changes only the inactivity timeout, which counts ticks of
+1,024 core cycles (interface specification, section "Inactivity timeout").
+It is an ECO on the slice of release 1.1, and ``make handoff-eco`` puts its
+views into ``build/handoff/eco/<level>/``. The slice keeps its ports, pins,
+outline and abstract, so its LEF is the same file as release 1.1's; its
+GDS, DEF, netlist, parasitics, timing views and constraints are new. The
+top keeps its whole layout: its DEF, netlist and parasitics are release
+1.1's, and its GDS and timing views are made again with the changed slice.
+
 Pins
 ----
 

@@ -306,7 +306,13 @@ minus 3 or later, it finds the message closed and opens the next one. Each
 cycle that it waits to be taken moves its last joining edge one edge
 earlier. The collector's other half still draining delays the timer's
 close (see above), and so does a close of the other collector of the slice
-in the same cycle. When both collectors of a slice expire at the same tick
+in the same cycle. So does a slot in cycle 6 that may close a message: the
+set-header cycle of a record to either collector of the slice, or a record
+to a collector whose open message holds more than 960 bytes. For a record
+taken in the cycle after its acceptance at edge *A*, that slot is in cycle
+6 from edge *A* + 5 to *A* + 6 (the set-header cycle comes first). Each
+cycle that such a slot holds the close moves the last joining edge one
+edge later. When both collectors of a slice expire at the same tick
 edge and both can close, collector 0 closes first and collector 1 one
 cycle later, so a record to collector 1 then still joins if accepted at the
 expiry edge minus 3, and collector 0's message leaves first. For a timeout
@@ -593,10 +599,34 @@ model. The cases where requests meet are checked exactly, as follows.
      - both round-robin orders
    * - Timeout against the next record
      - timer_flush
-     - *T* + 2 and *T* + 3 cycles, with and without a set header
+     - timeouts of 1 and 2 ticks, the previous record with and without a
+       set header and its restart one edge before, on and one edge after a
+       tick, each with a next record at the expiry edge minus 4 and minus 3
+       that takes a set header cycle of its own in half of the cases, and
+       the first record after a template write restarting on a tick
+   * - Ticks after a core reset in mid-count
+     - timer_flush
+     - the windows of a timeout of 1 tick without set headers, after a
+       reset that moves the ticks by about half a tick and loses a running
+       timer, and the first record after the reset restarting on a tick
+   * - Record taken a cycle late behind the round robin
+     - timer_flush
+     - two records to the two collectors of a slice accepted at the same
+       edge, the one taken second restarting on a tick instead of one edge
+       before it, with a next record at that tick minus 3 and at the new
+       expiry edge minus 4 and minus 3, and a next record accepted at the
+       expiry edge minus 5 and minus 4 and taken a cycle late behind a
+       record to the other collector
+   * - Timeouts of both collectors of a slice at one tick edge
+     - timer_flush
+     - timeouts of 2 ticks restarted between the same pair of ticks, a
+       record to collector 1 at the expiry edge minus 3 and minus 2, one to
+       collector 0 at minus 3, and collector 0's message leaving first
    * - Closes while the other half drains
      - closes
-     - timer and flush waiting, records behind the flush, records to the
+     - an expired timer waiting and a record after the expiry joining, then
+       the restarted timer's last joining and first closing edges once the
+       half is free, flush waiting, records behind the flush, records to the
        other collector passing it
    * - Both halves busy
      - closes
@@ -644,9 +674,11 @@ document leaves open.
      - any interleaving of whole messages that keeps each collector's order
    * - Timeout in the cycle of another close in the slice
      - the slice's close decision
-     - any timer close on a collector with a timeout, and one within 3
-       cycles of the timeout on the collector that the timer_flush run holds
-       to it
+     - any timer close on a collector with a timeout, except on the eight
+       collectors whose windows the timer_flush run checks, where every
+       record is held to the exact window and another close comes near the
+       expiry only when both collectors of the slice expire at the same tick
+       edge
    * - Record taken while the slice's drain reads the message buffer
      - whether the record waits a cycle for the drain
      - a restart one edge later, and so, next to a tick edge, an expiry at
