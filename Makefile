@@ -352,7 +352,20 @@ release-1-1-check-bad: $(RELEASE_1_1_FILES) $(ECO_SLICE_GDS)
 cells-eco-final: build/eco/export_slice/final/export_slice.v
 	tclsh scripts/cell_report.tcl -out build/eco/export_slice/final/cells.txt $<
 
-eco-checks: release-1-1-check release-1-1-check-bad cells-eco-final eco-equiv eco-equiv-bad eco-scan-shift eco-scan-shift-bad \
+# The top's layout of release 1.2 is release 1.1's byte for byte. The bad
+# case offers the changed slice's DEF.
+.PHONY: eco-top-layout eco-top-layout-bad
+eco-top-layout: $(ECO_TOP_FINAL)/flow_exporter.def
+	grep ' flow_exporter/final/flow_exporter.def$$' eco/release_1_1.sha256 | sed 's#  #  eco/#' \
+		| (cd build && sha256sum --check --strict)
+
+eco-top-layout-bad: build/eco/export_slice/final/export_slice.def
+	if grep ' flow_exporter/final/flow_exporter.def$$' eco/release_1_1.sha256 \
+		| sed 's#  .*#  eco/export_slice/final/export_slice.def#' | (cd build && sha256sum --check --strict); then \
+		echo "top layout check passed another DEF"; exit 1; fi
+	echo "top layout check rejects another DEF as expected"
+
+eco-checks: eco-top-layout eco-top-layout-bad release-1-1-check release-1-1-check-bad cells-eco-final eco-equiv eco-equiv-bad eco-scan-shift eco-scan-shift-bad \
 	eco-flat-timing
 
 # Hand-off views of release 1.2: the changed slice, and the top's released

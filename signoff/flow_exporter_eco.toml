@@ -8,22 +8,29 @@ synth = "build/flow_exporter/synth/flow_exporter.v"
 def = "build/eco/flow_exporter/final/flow_exporter.def"
 gds = "build/eco/flow_exporter/final/flow_exporter.gds"
 
-# The top's layout is the released one: only the slices' GDS and views change.
+# The top's layout is the released one: only the slices' GDS and views
+# change. Its final DEF is a copy of the release's, which sign-off's frozen
+# check refuses as a start ("frozen.start is the final layout itself"), so
+# the start is the release's final netlist and the kinds that a netlist
+# holds are kept. Placement, pins, outline and wires are held by make
+# eco-top-layout, which finds the DEF byte for byte the release's.
 [frozen]
-start = "build/flow_exporter/final/flow_exporter.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+start = "build/flow_exporter/final/flow_exporter.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the layout kinds need a DEF start, and the only start is the final DEF itself; an own check holds them"
 
+# With a netlist as the start, frozen measures no moved cell or rerouted
+# net; the byte-for-byte DEF of make eco-top-layout means none of either.
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
+figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
+figure = "cells_resized"
 max = 0
 
 [[mode]]
