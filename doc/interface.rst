@@ -308,9 +308,11 @@ earlier. The collector's other half still draining delays the timer's
 close (see above), and so does a close of the other collector of the slice
 in the same cycle. So does a slot in cycle 6 that may close a message: the
 set-header cycle of a record to either collector of the slice, or a record
-to a collector whose open message holds more than 960 bytes. For a record
-taken in the cycle after its acceptance at edge *A*, that slot is in cycle
-6 from edge *A* + 5 to *A* + 6 (the set-header cycle comes first). Each
+to a collector whose open message holds more than 960 bytes, its header
+and set headers included. For a record taken in the cycle after its
+acceptance at edge *A*, that slot is in cycle 6 from edge *A* + 5 to
+*A* + 6. A record with a set header to such a message holds two cycles,
+the set-header cycle first. Each
 cycle that such a slot holds the close moves the last joining edge one
 edge later. When both collectors of a slice expire at the same tick
 edge and both can close, collector 0 closes first and collector 1 one
@@ -622,6 +624,13 @@ model. The cases where requests meet are checked exactly, as follows.
      - timeouts of 2 ticks restarted between the same pair of ticks, a
        record to collector 1 at the expiry edge minus 3 and minus 2, one to
        collector 0 at minus 3, and collector 0's message leaving first
+   * - Timeout held by a slot of the other collector in cycle 6
+     - timer_flush
+     - a timeout of 1 tick and a record to the other collector that takes
+       a set header cycle or goes to its message of 961 bytes, at the
+       expiry edge minus 5 with a next record at minus 3 and minus 2, and
+       at minus 4 with a next record at minus 3, and as controls the record
+       at minus 5 without a set header cycle or to a message of 960 bytes
    * - Closes while the other half drains
      - closes
      - an expired timer waiting and a record after the expiry joining, then
@@ -674,7 +683,7 @@ document leaves open.
      - any interleaving of whole messages that keeps each collector's order
    * - Timeout in the cycle of another close in the slice
      - the slice's close decision
-     - any timer close on a collector with a timeout, except on the eight
+     - any timer close on a collector with a timeout, except on the ten
        collectors whose windows the timer_flush run checks, where every
        record is held to the exact window and another close comes near the
        expiry only when both collectors of the slice expire at the same tick

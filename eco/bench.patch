@@ -1,8 +1,8 @@
 diff --git a/model/flow_model_pkg.sv b/model/flow_model_pkg.sv
-index dc1ce70..75722ed 100644
+index dc1ce70..aa982c4 100644
 --- a/model/flow_model_pkg.sv
 +++ b/model/flow_model_pkg.sv
-@@ -7,6 +7,13 @@ package flow_model_pkg;
+@@ -7,6 +7,17 @@ package flow_model_pkg;
    localparam int SET_HEADER_BYTES = 4;
    localparam int FIRST_SET_HEADER = 58;
  
@@ -13,10 +13,14 @@ index dc1ce70..75722ed 100644
 +  localparam int RESTART_CYCLES = 6;
 +  localparam int JOIN_MARGIN = 4;
 +
++  // A record to a message that holds more than this many bytes may close it, so a timer close
++  // waits for its slot in cycle 6
++  localparam int HOLD_BYTES = 960;
++
    typedef byte unsigned byte_list_t[$];
  
    // Templates
-@@ -90,6 +97,20 @@ package flow_model_pkg;
+@@ -90,6 +101,20 @@ package flow_model_pkg;
      endfunction
    endclass
  
@@ -37,7 +41,7 @@ index dc1ce70..75722ed 100644
    // Ones' complement arithmetic
  
    function automatic int unsigned ones_add(int unsigned sum, int unsigned value);
-@@ -400,7 +421,8 @@ package flow_model_pkg;
+@@ -400,7 +425,8 @@ package flow_model_pkg;
      return failures;
    endfunction
  
@@ -47,7 +51,7 @@ index dc1ce70..75722ed 100644
    // Returns the number of failures.
    function automatic int self_check(string case_directory);
      record_list_t records;
-@@ -486,6 +508,16 @@ package flow_model_pkg;
+@@ -486,6 +512,16 @@ package flow_model_pkg;
      failures += expect_value("flush: messages", plan.size(), 2);
      if (plan.size() == 2)
        failures += expect_value("flush: second sequence_number", plan[1].sequence_number, 7);
@@ -65,7 +69,7 @@ index dc1ce70..75722ed 100644
    endfunction
  
 diff --git a/tb/flow_bench_pkg.sv b/tb/flow_bench_pkg.sv
-index 6497a76..d130a59 100644
+index 6497a76..17eab99 100644
 --- a/tb/flow_bench_pkg.sv
 +++ b/tb/flow_bench_pkg.sv
 @@ -12,9 +12,6 @@ package flow_bench_pkg;
@@ -133,7 +137,7 @@ index 6497a76..d130a59 100644
      longint inject_reset_cycle;
      int inject_resets;
      int header_serial;
-@@ -255,10 +263,11 @@ package flow_bench_pkg;
+@@ -255,10 +263,14 @@ package flow_bench_pkg;
      realtime accept_time[longint];
  
      // Where each record was found, for runs that check an exact outcome: the number of its
@@ -144,10 +148,13 @@ index 6497a76..d130a59 100644
      int placed_message[longint];
      int placed_index[longint];
 +    int placed_arrival[longint];
++
++    // Edges that end a cycle in which a slot in cycle 6 may close a message, by hold_key()
++    bit close_held[longint];
      longint placed_header[longint];
      longint placed_template[longint];
      int unsigned placed_export_time[longint];
-@@ -410,7 +419,7 @@ package flow_bench_pkg;
+@@ -410,7 +422,7 @@ package flow_bench_pkg;
      // Accepted words
  
      function void accept_word(int stream, logic [255:0] data, logic [15:0] meta, int serial,
@@ -156,7 +163,7 @@ index 6497a76..d130a59 100644
        int kind;
        int opcode;
        int slice;
-@@ -458,6 +467,7 @@ package flow_bench_pkg;
+@@ -458,6 +470,7 @@ package flow_bench_pkg;
        record.cycle = cycle;
        record.accept_time = $realtime;
        record.epoch = core_epoch;
@@ -164,7 +171,7 @@ index 6497a76..d130a59 100644
        record.stream0_index = -1;
        if (stream == 0) begin
          version = template_at(slice, number, cycle);
-@@ -512,6 +522,55 @@ package flow_bench_pkg;
+@@ -512,6 +525,71 @@ package flow_bench_pkg;
        end
      endfunction
  
@@ -195,19 +202,35 @@ index 6497a76..d130a59 100644
 +      return 0;
 +    endfunction
 +
-+    // When both collectors of a slice expire at the same tick edge, collector 0 closes first
-+    // and collector 1 a cycle later, so collector 1 keeps a record accepted one edge later.
-+    // Collector 0's message then leaves the bus first, so its expiry is known here.
++    static function longint hold_key(int slice, longint cycle);
++      return cycle * SLICES + slice;
++    endfunction
++
++    // A timer that expires at an edge closes in the cycle after it, or a cycle later for each
++    // slot in cycle 6 that may close a message. When both collectors of a slice expire at the
++    // same tick edge, collector 0 closes first and collector 1 in the next cycle that is free.
++    // Each cycle of delay keeps a record accepted one edge later. Collector 0's message leaves
++    // first, so its expiry is known here, and the slots are those of records already seen.
 +    function int join_margin(collector_state state, longint expiry);
 +      collector_state first;
-+      if (state.index % COLLECTORS == 0)
-+        return JOIN_MARGIN;
-+      first = collectors[state.index - state.index % COLLECTORS];
-+      if (first.strict_timer)
-+        foreach (first.expiries[i])
-+          if (first.expiries[i] == expiry)
-+            return JOIN_MARGIN - 1;
-+      return JOIN_MARGIN;
++      int slice;
++      int turns;
++      longint close_edge;
++      slice = state.index / COLLECTORS;
++      turns = 1;
++      if (state.index % COLLECTORS != 0) begin
++        first = collectors[state.index - state.index % COLLECTORS];
++        if (first.strict_timer)
++          foreach (first.expiries[i])
++            if (first.expiries[i] == expiry)
++              turns = 2;
++      end
++      close_edge = expiry;
++      for (int turn = 0; turn < turns; turn++)
++        do
++          close_edge++;
++        while (close_held.exists(hold_key(slice, close_edge)));
++      return JOIN_MARGIN + 1 - int'(close_edge - expiry);
 +    endfunction
 +
 +    // A record that waited to be taken counts as accepted that many edges later.
@@ -220,7 +243,7 @@ index 6497a76..d130a59 100644
      // Record status
  
      // Valid template versions that a record may have used; sets status.
-@@ -808,7 +867,7 @@ package flow_bench_pkg;
+@@ -808,7 +886,7 @@ package flow_bench_pkg;
      function void justify_close(header_version version, record_item next_record,
                                  template_version next_version, string where);
        collector_state state;
@@ -229,7 +252,7 @@ index 6497a76..d130a59 100644
        state = collectors[version.collector];
        if (next_record != null && !version.last_layout.fits(next_version.id, next_version.length)) begin
          if (version.last_layout.needs_set_header(next_version.id) && version.last_layout.sets >= SET_LIMIT)
-@@ -833,10 +892,11 @@ package flow_bench_pkg;
+@@ -833,10 +911,11 @@ package flow_bench_pkg;
          end
        if (version.timeout != 0) begin
          if (state.strict_timer && next_record != null) begin
@@ -245,16 +268,19 @@ index 6497a76..d130a59 100644
          end
          timer_closes++;
          return;
-@@ -870,7 +930,7 @@ package flow_bench_pkg;
+@@ -870,8 +949,10 @@ package flow_bench_pkg;
        int wrong;
        bit loss_possible;
        longint latest_accept;
 -      longint gap;
 +      longint expiry;
        string where;
++      bit set_cycle;
++      int open_bytes;
  
        messages++;
-@@ -978,14 +1038,26 @@ package flow_bench_pkg;
+       if (bytes.size() <= HEADER_BYTES || bytes.size() > MESSAGE_LIMIT) begin
+@@ -978,14 +1059,42 @@ package flow_bench_pkg;
                        $sformatf("message %0d", messages_per_collector[version.collector] - 1));
  
        // timer inside the message
@@ -264,9 +290,25 @@ index 6497a76..d130a59 100644
 -          if (gap > version.timeout + TIMER_SLACK)
 -            fail($sformatf("collector %0d.%0d %s: records %0d and %0d accepted %0d cycles apart share a message (timeout %0d)",
 +      if (state.strict_timer) begin
++        layout = new();
 +        foreach (hits[i]) begin
-+          hits[i].record.restart = restart_edge(hits[i].record.cycle + hits[i].record.take_wait,
-+                                                takes_set_cycle(state, hits[i].record));
++          set_cycle = takes_set_cycle(state, hits[i].record);
++          hits[i].record.restart = restart_edge(hits[i].record.cycle + hits[i].record.take_wait, set_cycle);
++
++          // Slots that hold the slice's timer closes: the set header cycle one edge before the
++          // restart, and the record's own slot at the restart while its open message holds
++          // more than 960 bytes. A first record that closed the previous message by size in
++          // its own slot saw that message still open.
++          open_bytes = layout.bytes;
++          if (i == 0 && version.has_last && !version.last_layout.fits(hits[0].version.id, hits[0].version.length) &&
++              !version.last_layout.needs_set_header(hits[0].version.id))
++            open_bytes = version.last_layout.bytes;
++          if (set_cycle)
++            close_held[hold_key(version.collector / COLLECTORS, hits[i].record.restart - 1)] = 1;
++          if (open_bytes > HOLD_BYTES)
++            close_held[hold_key(version.collector / COLLECTORS, hits[i].record.restart)] = 1;
++          layout.add(hits[i].version.id, hits[i].version.length);
++
 +          state.last_number = hits[i].record.template_number;
 +          state.last_epoch = hits[i].record.epoch;
 +          state.last_cycle = hits[i].record.cycle;
@@ -287,7 +329,7 @@ index 6497a76..d130a59 100644
  
        // state for the next message
        layout = new();
-@@ -996,6 +1068,7 @@ package flow_bench_pkg;
+@@ -996,6 +1105,7 @@ package flow_bench_pkg;
          seen_time[key(hits[i].record.stream, hits[i].record.serial)] = $realtime;
          placed_message[key(hits[i].record.stream, hits[i].record.serial)] = messages_per_collector[version.collector];
          placed_index[key(hits[i].record.stream, hits[i].record.serial)] = i;
@@ -295,7 +337,7 @@ index 6497a76..d130a59 100644
          placed_header[key(hits[i].record.stream, hits[i].record.serial)] = version.cycle;
          placed_template[key(hits[i].record.stream, hits[i].record.serial)] = hits[i].version.cycle;
          placed_export_time[key(hits[i].record.stream, hits[i].record.serial)] = get32(bytes, 46);
-@@ -1004,7 +1077,7 @@ package flow_bench_pkg;
+@@ -1004,7 +1114,7 @@ package flow_bench_pkg;
          fail($sformatf("collector %0d.%0d %s holds %0d sets, more than four",
                         version.collector / COLLECTORS, version.collector % COLLECTORS, where, layout.sets));
        version.last_layout = layout;
@@ -305,7 +347,7 @@ index 6497a76..d130a59 100644
        version.last_seen = now;
        version.has_last = 1;
 diff --git a/tb/flow_exporter_tb.sv b/tb/flow_exporter_tb.sv
-index 93d107a..3c4c0ff 100644
+index 93d107a..1f4dd58 100644
 --- a/tb/flow_exporter_tb.sv
 +++ b/tb/flow_exporter_tb.sv
 @@ -211,8 +211,10 @@ module flow_exporter_tb;
@@ -337,7 +379,7 @@ index 93d107a..3c4c0ff 100644
      word.cycle = -1;
      return word;
    endfunction
-@@ -641,6 +644,47 @@ module flow_exporter_tb;
+@@ -641,6 +644,48 @@ module flow_exporter_tb;
        @(negedge clk_core);
    endtask
  
@@ -354,9 +396,10 @@ index 93d107a..3c4c0ff 100644
 +
 +  // A record for an exact acceptance edge. take_wait is the number of cycles that the slice's
 +  // round robin will take it late, for the scoreboard's timer checks.
-+  function automatic stream_word planned_record(int stream, int slice, int collector, longint cycle, int take_wait);
++  function automatic stream_word planned_record(int stream, int slice, int collector, longint cycle, int take_wait,
++                                                int number = 0);
 +    stream_word word;
-+    word = record_word(stream, slice, collector, 0);
++    word = record_word(stream, slice, collector, number);
 +    word.stream = stream;
 +    word.not_before = cycle;
 +    word.take_wait = take_wait;
@@ -385,7 +428,7 @@ index 93d107a..3c4c0ff 100644
    task automatic wait_seen(int stream, int serial, real limit_ns, output bit seen);
      realtime start;
      start = $realtime;
-@@ -722,6 +766,20 @@ module flow_exporter_tb;
+@@ -722,6 +767,20 @@ module flow_exporter_tb;
                             what, first.stream, first.serial, second.stream, second.serial, a, b));
    endfunction
  
@@ -406,7 +449,7 @@ index 93d107a..3c4c0ff 100644
    // Records of one collector in exactly this order
    function automatic void expect_order(string what, stream_word records[$]);
      int message;
-@@ -1127,7 +1185,7 @@ module flow_exporter_tb;
+@@ -1127,7 +1186,7 @@ module flow_exporter_tb;
  
      send_template(3, 0, 32'hffff_ffff, 32, 8'h30);
      send_header(3, 0, 0);
@@ -415,7 +458,7 @@ index 93d107a..3c4c0ff 100644
      wait_all_idle();
      wait_core(50);
      ready_mode = READY_LOW;
-@@ -1138,11 +1196,13 @@ module flow_exporter_tb;
+@@ -1138,11 +1197,13 @@ module flow_exporter_tb;
      wait_core(1500);
  
      // An expired timer waits for the other half, and a record that comes first joins the
@@ -431,7 +474,7 @@ index 93d107a..3c4c0ff 100644
      send(0, timed[1]);
  
      // The first flush closes collector 0's message at once, and its drain waits. The second
-@@ -1204,6 +1264,51 @@ module flow_exporter_tb;
+@@ -1204,6 +1265,51 @@ module flow_exporter_tb;
      closes_checked.push_back('{"records behind the one that waited", held, behind[1], 1});
    endtask
  
@@ -483,7 +526,7 @@ index 93d107a..3c4c0ff 100644
    // Back-to-back closes and a close that waits behind another collector's drain
    task automatic run_closes();
      int close_delays [4] = '{0, 3, 8, 20};
-@@ -1260,6 +1365,7 @@ module flow_exporter_tb;
+@@ -1260,6 +1366,7 @@ module flow_exporter_tb;
        settle();
      end
      closes_against_drain();
@@ -491,7 +534,7 @@ index 93d107a..3c4c0ff 100644
      finish_and_drain();
      foreach (closes_checked[k])
        if (closes_checked[k].same)
-@@ -1503,49 +1609,201 @@ module flow_exporter_tb;
+@@ -1503,49 +1610,298 @@ module flow_exporter_tb;
        board.fail("no inject reset caught a message on the bus");
    endtask
  
@@ -646,6 +689,89 @@ index 93d107a..3c4c0ff 100644
 +      @(negedge clk_core);
 +  endtask
 +
++  // Slices 0 and 1 with a timeout of one tick on collector 0 and none on collector 1, whose
++  // message a flush closes after each trial so that it leaves first. Collector 0's previous
++  // record restarts the timer one edge before the tick, so the timer expires at the tick. A
++  // record to collector 1 accepted 5 edges before the tick puts a slot in cycle 6 in the
++  // cycle after it when it takes the set header cycle (slice 0), or when collector 1's
++  // message holds more than 960 bytes (slice 1). That slot holds the timer's close for a
++  // cycle, so collector 0's next record still joins at the tick minus 3.
++  task automatic close_hold_windows();
++    int other_offsets [4] = '{5, 5, 4, 5};
++    bit other_sets [4] = '{1, 1, 1, 0};
++    int next_offsets [4] = '{3, 2, 3, 3};
++    int next_waits [4] = '{0, 0, 1, 0};
++    int fill_numbers [4] = '{3, 3, 2, 3};
++    int fill_bytes [4] = '{961, 961, 960, 961};
++    int full_offsets [4] = '{5, 5, 5, 4};
++    int full_next_offsets [4] = '{3, 2, 3, 3};
++    stream_word words [$];
++    stream_word previous [2];
++    stream_word other [2];
++    stream_word next [2];
++    stream_word fill;
++    stream_word flush;
++    longint tick;
++    string label;
++    int number;
++
++    number = 0;
++    tick = board.next_tick(core_cycle + 400);
++    for (int trial = 0; trial < 4; trial++) begin
++      words.delete();
++
++      // Collector 1.1 filled to 960 or 961 bytes: 27 records of 32 bytes, then a set header
++      // and one record of 30 or 31 bytes. The first record is alone, as its set header cycle
++      // would hold the next one.
++      fill = planned_record(0, 1, 1, tick - 310, 0, 1);
++      words.push_back(fill);
++      for (int i = 1; i < 27; i++)
++        words.push_back(planned_record(0, 1, 1, tick - 301 + i, 0, 1));
++      words.push_back(planned_record(0, 1, 1, tick - 250, 0, fill_numbers[trial]));
++
++      // leads, and previous records restarting one edge before the tick
++      for (int slice = 0; slice < 2; slice++) begin
++        words.push_back(planned_record(slice == 0 ? 1 : 3, slice, 0, tick - 20, 0));
++        previous[slice] = planned_record(slice == 0 ? 1 : 3, slice, 0, tick - RESTART_CYCLES - 1, 0);
++        words.push_back(previous[slice]);
++      end
++
++      // Records to collector 1 next to the expiry, then collector 0's next records. A next
++      // record one edge behind a set header cycle waits a cycle in the slice.
++      if (other_sets[trial])
++        number = 1 - number;
++      other[0] = planned_record(2, 0, 1, tick - other_offsets[trial], 0, number);
++      other[1] = planned_record(0, 1, 1, tick - full_offsets[trial], 0, fill_numbers[trial]);
++      next[0] = planned_record(1, 0, 0, tick - next_offsets[trial], next_waits[trial]);
++      next[1] = planned_record(3, 1, 0, tick - full_next_offsets[trial], 0);
++      words.push_back(other[0]);
++      words.push_back(other[1]);
++      words.push_back(next[0]);
++      words.push_back(next[1]);
++      for (int slice = 1; slice >= 0; slice--) begin
++        flush = flush_word(slice, 1);
++        flush.stream = 0;
++        flush.not_before = tick + 100 + 2 * (1 - slice);
++        words.push_back(flush);
++      end
++      send_planned("timer_flush", words);
++
++      label = $sformatf("timer_flush: collector 0.0 expiring at a tick, record to collector 0.1 at the tick minus %0d %s the set header cycle, next record at the tick minus %0d%s",
++                        other_offsets[trial], other_sets[trial] ? "with" : "without", next_offsets[trial],
++                        next_waits[trial] > 0 ? " waiting a cycle behind it" : "");
++      timer_checked.push_back('{label, previous[0], next[0], trial == 0});
++      label = $sformatf("timer_flush: collector 1.0 expiring at a tick, record to collector 1.1 with %0d bytes open at the tick minus %0d, next record at the tick minus %0d",
++                        fill_bytes[trial], full_offsets[trial], full_next_offsets[trial]);
++      timer_checked.push_back('{label, previous[1], next[1], trial == 0});
++      label = $sformatf("timer_flush: collector 1.1, record at the tick minus %0d joining its message of %0d bytes",
++                        full_offsets[trial], fill_bytes[trial]);
++      timer_checked.push_back('{label, fill, other[1], 1});
++      tick += 2 * TICK_CYCLES;
++    end
++    while (core_cycle < tick - TICK_CYCLES + 40)
++      @(negedge clk_core);
++  endtask
++
 +  // Timer windows, flushes next to appends and to the expiry, and a core reset in mid-count
    task automatic run_timer_flush();
 -    stream_word first_records [$];
@@ -687,6 +813,17 @@ index 93d107a..3c4c0ff 100644
 +        board.collectors[slice*COLLECTORS+c].strict_timer = 1;
 +      end
 +    end
++    for (int slice = 0; slice < 2; slice++) begin
++      send_template(slice, 0, rng.mask_of(12), 12, 8'(slice * 16 + 8));
++      send_header(slice, 0, 1);
++      send_header(slice, 1, 0);
++      for (int c = 0; c < COLLECTORS; c++)
++        board.collectors[slice*COLLECTORS+c].strict_timer = 1;
++    end
++    send_template(0, 1, rng.mask_of(12), 12, 8'h09);
++    send_template(1, 1, rng.mask_of(32), 32, 8'h19);
++    send_template(1, 2, rng.mask_of(30), 30, 8'h1a);
++    send_template(1, 3, rng.mask_of(31), 31, 8'h1b);
      wait_all_idle();
      wait_core(50);
  
@@ -719,10 +856,13 @@ index 93d107a..3c4c0ff 100644
 +      late_take_windows();
 +      shared_expiry_windows();
 +    join
++
++    // timer closes held by a slot in cycle 6 that may close the other collector's message
++    close_hold_windows();
  
      // flush next to appends on one stream and racing another
      send_record(0, 4, 1, 0);
-@@ -1573,51 +1831,28 @@ module flow_exporter_tb;
+@@ -1573,51 +1929,28 @@ module flow_exporter_tb;
      serve_last(0, 4, 1, 0);
      flush_record = record_word(1, 4, 1, 0);
      send_at_once(flush_word(4, 1), flush_record);
@@ -784,7 +924,7 @@ index 93d107a..3c4c0ff 100644
      for (int i = 0; i < 41; i++)
        send_record(0, 5, 1, 1);
      for (int i = 0; i < 3; i++)
-@@ -1627,15 +1862,68 @@ module flow_exporter_tb;
+@@ -1627,15 +1960,68 @@ module flow_exporter_tb;
        send_record(0, 5, 1, 0);
      settle();
      send_flush(5, 1);
@@ -859,7 +999,7 @@ index 93d107a..3c4c0ff 100644
    endtask
  
    // Results of packet_against_record: the record, and the packet whose version it must carry
-@@ -2165,7 +2453,7 @@ module flow_exporter_tb;
+@@ -2165,7 +2551,7 @@ module flow_exporter_tb;
        for (int t = 0; t < 8; t++)
          send_template(i, t, rng.mask_of(default_lengths[t]), default_lengths[t], 8'(i * 16 + t + 1));
        for (int c = 0; c < COLLECTORS; c++) begin
@@ -868,7 +1008,7 @@ index 93d107a..3c4c0ff 100644
          send_header(i, c, timeouts[i*COLLECTORS+c]);
          collector_template[i*COLLECTORS+c] = rng.below(8);
        end
-@@ -2186,6 +2474,12 @@ module flow_exporter_tb;
+@@ -2186,6 +2572,12 @@ module flow_exporter_tb;
          1: send_export_time(rng.next());
          2: send_header(slice, collector, timeouts[slice*COLLECTORS+collector]);
          3: ready_percent = 30 + rng.below(71);

@@ -42,3 +42,4 @@ Records
 * ``R27_drc_windows.rst``: drc on four further window samples at each level
 * ``R28_survivor_invariants.rst``: the invariants behind the surviving mutants, checked inside the slices
 * ``R29_release_1_1.rst``: release 1.1, both levels at SIGNOFF PASS, with the worst endpoints
+* ``R30_eco_development.rst``: the release 1.2 ECO on the released slice, its faults on the way and first sign-off

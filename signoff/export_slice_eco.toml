@@ -105,17 +105,11 @@ reason = "descriptor FIFO entries, written a core cycle before the Gray descript
 
 # Mutants only in the changed module and the top module, which sign-off
 # can't keep. The others are as in release 1.1, whose sign-off ran their
-# mutants.
-[[mutants.keep]]
-module = "bit_synchronizer"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
+# mutants. The memory and synchronizer wrappers and the rotator have no
+# instance of their own in the design that sign-off reads, so the modules
+# that hold them keep them.
 [[mutants.keep]]
 module = "byte_compactor"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "byte_rotator"
 reason = "unchanged since release 1.1, whose mutants ran there"
 
 [[mutants.keep]]
@@ -143,19 +137,7 @@ module = "offset_tracker"
 reason = "unchanged since release 1.1, whose mutants ran there"
 
 [[mutants.keep]]
-module = "regfile_64x64"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
 module = "slice_ingress"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "sram_256x128"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "sram_32x46"
 reason = "unchanged since release 1.1, whose mutants ran there"
 
 [[mutants.keep]]

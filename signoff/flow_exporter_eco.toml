@@ -111,85 +111,6 @@ from = ["scan_in"]
 to = ["u_slice_*.scan_in"]
 reason = "scan inputs move only in shift mode; in functional mode scan_en holds every scan flop on its D input, so nothing reads them"
 
-# Mutants only in the changed module and the top module, which sign-off
-# can't keep. The others are as in release 1.1, whose sign-off ran their
-# mutants.
-[[mutants.keep]]
-module = "bit_synchronizer"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "byte_compactor"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "byte_rotator"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "clock_gate"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "collector_merge"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "drain_engine"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "export_arbiter"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "export_queue"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "export_slice"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "message_buffer"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "offset_tracker"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "record_distributor"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "record_ingress"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "regfile_64x64"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "reset_sync"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "slice_ingress"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "sram_256x128"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "sram_32x46"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "template_table"
-reason = "unchanged since release 1.1, whose mutants ran there"
-
-[[mutants.keep]]
-module = "top_config"
-reason = "unchanged since release 1.1, whose mutants ran there"
+# Mutants as in release 1.1's configuration: the changed module lies inside
+# the slice, which is a hardened block here, so the draw is over the top's
+# own modules, now with the patched bench.
