@@ -297,7 +297,8 @@ one edge later. A timeout of *T* ticks expires at the *T*-th tick edge after the
 restart edge, and a restart that falls on a tick edge does not count that
 tick. The timer of a message whose last record was added at restart edge
 *R* therefore expires between 1,024 (*T* - 1) + 1 and 1,024 *T* edges after
-*R*. The longest timeout, 65,535 ticks, is about 67 ms at 1.0 GHz.
+*R*. A header commit loads the timeout, and the timer takes it at the
+collector's next restart. The longest timeout, 65,535 ticks, is about 67 ms at 1.0 GHz.
 
 The next record to the collector, taken in the cycle after its acceptance
 with no word waiting in the slice, joins the open message if it is
@@ -631,6 +632,14 @@ model. The cases where requests meet are checked exactly, as follows.
        expiry edge minus 5 with a next record at minus 3 and minus 2, and
        at minus 4 with a next record at minus 3, and as controls the record
        at minus 5 without a set header cycle or to a message of 960 bytes
+   * - Long timeouts
+     - timer_flush
+     - timeouts of one tick more than each power of two from 1 to 32,768
+       (2, 3, 5 and so on up to 32,769 ticks) on each collector of slices 0
+       to 3, restarted before a tick with a next record at that tick minus 3
+       to collector 0 and minus 2 to collector 1, which must join, and a
+       timeout of 65,535 ticks with the next records at the second tick
+       minus 3 and minus 2
    * - Closes while the other half drains
      - closes
      - an expired timer waiting and a record after the expiry joining, then
