@@ -133,6 +133,17 @@ build/$(1)/final/routed.png: build/$(1)/final/$(1).def
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_image_rules,$(level))))
 
+# The release 1.2 ECO's new cells in the changed slice, highlighted among the
+# released ones, with wires hidden
+ECO_CELLS_AREA ?= 38 108 52 122
+build/eco/export_slice/final/eco_cells.png: build/eco/export_slice/final/export_slice.def scripts/eco_picture.tcl
+	DEF=$< PNG=$@ AREA="$(ECO_CELLS_AREA)" RES=0.014 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash -exit scripts/eco_picture.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+.PHONY: images-eco
+images-eco: build/eco/export_slice/final/eco_cells.png
+	cp $< doc/images/export_slice_eco_cells.png
+
 # One slice landing on a memory's supply bar, with the bar's outline from the
 # memory's LEF
 LANDING_AT ?= 106.236 135.072
