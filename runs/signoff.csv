@@ -15,6 +15,22 @@ export_slice,setup_slack_ns,0.054065
 export_slice,synth_cells,29661
 export_slice,timed_endpoints,36640
 export_slice,wire_length_um,322386
+export_slice_eco,bench_cycles,12071
+export_slice_eco,bench_export_gbps,198.5
+export_slice_eco,bench_record_to_export_ns,54.03
+export_slice_eco,cell_area_um2,5880.27
+export_slice_eco,core_area_um2,15254.6
+export_slice_eco,die_area_um2,16353.9
+export_slice_eco,excepted_endpoints,186
+export_slice_eco,exceptions,8
+export_slice_eco,hold_slack_ns,0.010415
+export_slice_eco,max_delays_ns,6
+export_slice_eco,period_ns,1
+export_slice_eco,power_mw,45.4492
+export_slice_eco,setup_slack_ns,0.054065
+export_slice_eco,synth_cells,29602
+export_slice_eco,timed_endpoints,36684
+export_slice_eco,wire_length_um,322623
 flow_exporter,bench_cycles,12071
 flow_exporter,bench_export_gbps,198.5
 flow_exporter,bench_record_to_export_ns,54.03
@@ -32,3 +48,20 @@ flow_exporter,setup_slack_ns,0.115341
 flow_exporter,synth_cells,27106
 flow_exporter,timed_endpoints,50202
 flow_exporter,wire_length_um,1.35433e+06
+flow_exporter_eco,bench_cycles,12071
+flow_exporter_eco,bench_export_gbps,198.5
+flow_exporter_eco,bench_record_to_export_ns,54.03
+flow_exporter_eco,cell_area_um2,7778.55
+flow_exporter_eco,core_area_um2,172226
+flow_exporter_eco,die_area_um2,175862
+flow_exporter_eco,die_aspect,1.30044
+flow_exporter_eco,excepted_endpoints,164
+flow_exporter_eco,exceptions,7
+flow_exporter_eco,hold_slack_ns,0.014004
+flow_exporter_eco,max_delays_ns,2.28
+flow_exporter_eco,period_ns,1
+flow_exporter_eco,power_mw,378.254
+flow_exporter_eco,setup_slack_ns,0.115341
+flow_exporter_eco,synth_cells,27106
+flow_exporter_eco,timed_endpoints,50202
+flow_exporter_eco,wire_length_um,1.35433e+06
