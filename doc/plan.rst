@@ -507,7 +507,8 @@ the two collectors' timers, clocked from the nearest of their former
 leaves, and stitched into the nearest clk_core chain in front of its next
 register.
 
-The estimate made from the change before the ECO ran:
+The estimate of the change, from its design (the count of 58 nets was
+read from the first development run of the stage, R30):
 
 ==================== ======== =============================================
 Figure               Estimate From

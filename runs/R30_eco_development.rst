@@ -97,6 +97,10 @@ frozen                                n/a               ports, pins, pin
 cells added, moved, nets rerouted     n/a               43, 0, 77
 ====================================  ================  ================
 
-The goals from the estimate (at most 63 cells added, none moved, at most 80
-nets routed again) hold. The router touched 77 nets where the script named
+The goals (at most 63 cells added, none moved, at most 80 nets routed
+again) were written into the configuration after the first development run
+of the ECO stage, which had printed 43 cells and 58 nets of its own, and
+before any sign-off run measured them. The cell count is the design's; the
+58 nets came from that run, not from a count made beforehand. The goals
+hold. The router touched 77 nets where the script named
 58, so the estimate's margin of 22 for neighbours was nearly used up.

@@ -55,3 +55,5 @@ R27,50b7855,flow_exporter,drc with four further seeds,,,,,0,,each seed passes wi
 R29,267a904,export_slice,whole sign-off and release,+54.1,,+10.4,,0,16354 (die),release 1.1 from a clean checkout: SIGNOFF PASS (28 passed); --release SIGNOFF PASS (29 passed); drop 0.424% / 0.403%
 R29,267a904,flow_exporter,whole sign-off and release,+115.3,,+14.0,,0,175862 (die),release 1.1 from a clean checkout: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); drop 1.71% / 1.70%
 R30,9ae645f,export_slice,release 1.2 ECO and whole sign-off,+54.1,,+10.4,,0,16354 (die),43 cells added (tick counter and two clock gates) 0 moved 77 nets rerouted; ECO netlist equivalent to the patched RTL; 28 checks passed and mutants and record failed on configuration faults since mended
+R31,1a8936c,export_slice,release 1.2 ECO: whole sign-off and release,+54.1,,+10.4,,0,16354 (die),release 1.2 from a clean checkout: SIGNOFF PASS (28 passed); --release SIGNOFF PASS (30 passed); 43 cells added 0 moved 77 nets rerouted; drop 0.424% / 0.403%
+R31,1a8936c,flow_exporter,release 1.2 ECO: whole sign-off and release,+115.3,,+14.0,,0,175862 (die),release 1.2 from a clean checkout: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (31 passed); layout is release 1.1's; drop 1.71% / 1.70%

@@ -19,10 +19,9 @@ start = "build/export_slice/final/export_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO: new logic, two clock gates and ten scan flops in free sites, with the nets whose pins change routed again"
 
-# Estimates made from the change before the ECO ran (see the plan, section
-# "Release 1.2 ECO"): 43 cells and up to 20 hold buffers, no released cell
-# moved, 58 nets whose pins change and up to 22 more that the router or
-# hold repair touch.
+# Estimates of the change (see the plan, section "Release 1.2 ECO"): 43
+# cells and up to 20 hold buffers, no released cell moved, 58 nets whose
+# pins change and up to 22 more that the router or hold repair touch.
 [[goal]]
 figure = "cells_added"
 max = 63
