@@ -59,7 +59,7 @@ Cycle Stage                                                         Where
 1     ingress skid register                                         top
 2     round-robin choice, 4:1 mux, steer register                   top
 3     flight register                                               top
-4     slice input register; issue decision, template SRAM address  slice
+4     slice input register; issue decision, template SRAM address   slice
 5     template SRAM read; first prefix-count step                   slice
 6     prefix counts; offset advance; close decision; snapshot       slice
 7     crossbar: compacted bytes, rotated to the collector's offset; slice
@@ -470,7 +470,7 @@ so each chain inverts once per flop.
 ============== ============ =================== ==========================
 Level          Chains       Flops a chain        Ports
 ============== ============ =================== ==========================
-export_slice   8 clk_core   1,045 or 1,046 (a) scan_in/out 0 to 7
+export_slice   8 clk_core   1,045 or 1,046 (a)  scan_in/out 0 to 7
 export_slice   1 clk_inj    329                  scan_in/out 8
 flow_exporter  4 clk_core   1,697 or 1,698       scan_in/out 72 to 75
 flow_exporter  2 clk_inj    2,178 or 2,179       scan_in/out 76 and 77
