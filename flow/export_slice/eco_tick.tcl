@@ -25,6 +25,7 @@ set flop_master SDFHx1_ASAP7_75t_R
 set gate_master ICGx3_ASAP7_75t_L
 set counter_bits 10
 set hold_margin $setting(hold_margin)
+set fill_masters $setting(fill_cells)
 
 proc eco_error {message} {
     error "eco_tick: $message"
@@ -44,15 +45,6 @@ proc pin_net {inst pin} {
         eco_error "[$inst getName]/$pin is not connected"
     }
     return [$iterm getNet]
-}
-
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
 }
 
 proc is_register {inst} {
@@ -98,7 +90,7 @@ proc inversions_from {net register} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[$inst getName] eq $register} {
-            return [expr {$count + ([$driver getMTerm] eq "NULL" ? 0 : [string equal [[$driver getMTerm] getName] QN])}]
+            return [expr {$count + [string equal [[$driver getMTerm] getName] QN]}]
         }
         if {[string match INV* $master]} {
             incr count
@@ -121,6 +113,52 @@ foreach inst [$block getInsts] {
     dict set released [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 puts "eco_tick: [dict size $released] released instances"
+
+# Released cells moved, resized and gone; only fill and decaps may go.
+proc released_changes {} {
+    upvar #0 released released fill_masters fill_masters
+    set block [ord::get_db_block]
+    set moved 0
+    set resized 0
+    set gone 0
+    dict for {name entry} $released {
+        lassign $entry master location orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            if {$master ni $fill_masters} {
+                eco_error "released cell $name was removed"
+            }
+            incr gone
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            incr resized
+        }
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            incr moved
+            puts "eco_tick: $name ($master) moved from $location to [$inst getLocation]"
+        }
+    }
+    return [list $moved $resized $gone]
+}
+
+# Placed cells locked around a legalization, so that only the others move
+proc lock_placed {free} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $free} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {insts} {
+    foreach inst $insts {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # Anchors in the released netlist
 # For each collector: its 16 timer registers, and the reset and the slot
@@ -470,7 +508,6 @@ global_connect
 # round each spot, every released cell is locked, and the detailed placer
 # puts the new cells into the freed sites.
 set dbu [$block getDefUnits]
-set fill_masters $setting(fill_cells)
 set spots [list [list $target_x $target_y 3.0]]
 foreach center $centers {
     lassign $center x y
@@ -503,24 +540,10 @@ foreach spot $spots {
     }
 }
 puts "eco_tick: [llength $removed] fill and decap cells give way"
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+set locked [lock_placed $created]
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $released $name] && [lindex [dict get $released $name] 1] ne [$inst getLocation]} {
-        incr moved
-    }
-}
+unlock $locked
+lassign [released_changes] moved
 if {$moved > 0} {
     eco_error "$moved released cells moved in placement"
 }
@@ -547,8 +570,9 @@ proc touched_nets {insts} {
     return $nets
 }
 
-proc route_nets {nets} {
-    global_route -start_incremental
+# Inside an incremental global route: the nets' wires go, the global route
+# ends, and the detailed router routes them again.
+proc reroute {nets} {
     foreach net [dict values $nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -563,12 +587,15 @@ foreach net $timer_leaves {
     dict set changed [$net getName] $net
 }
 puts "eco_tick: [dict size $changed] nets routed again"
-route_nets $changed
+global_route -start_incremental
+reroute $changed
 
 # Hold
 # The counter's scan and reset paths are short. Hold is repaired on
 # extracted wires, with every other cell locked, and the new buffers' nets
-# are routed again.
+# are routed again. This follows the flow's post-route ECO stage, which is
+# part of the released flow and repairs hold only at levels whose settings
+# ask for it, so it is not reused here.
 proc extract_now {} {
     upvar #0 level level
     write_def $::env(OUT).extract.def
@@ -581,19 +608,12 @@ extract_now
 set hold_before [sta::worst_slack -min]
 puts [format "eco_tick: worst hold %.1f ps before repair" $hold_before]
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -digits 1 -fields {fanout}
 if {$hold_before < $hold_margin} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    set locked [lock_placed {}]
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin
     set buffers {}
@@ -604,17 +624,9 @@ if {$hold_before < $hold_margin} {
         }
     }
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    unlock $locked
     set nets [touched_nets $buffers]
-    foreach net [dict values $nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    route_detail
+    reroute $nets
     puts "eco_tick: hold repair added or changed [llength $buffers] cells and routed [dict size $nets] nets again"
     extract_now
     puts [format "eco_tick: worst hold %.1f ps after repair" [sta::worst_slack -min]]
@@ -623,27 +635,7 @@ report_timing_summary
 
 # Every released cell that is still there keeps its master and place; the
 # only released cells gone are fill and decaps.
-set resized 0
-set moved 0
-set gone 0
-foreach name [dict keys $released] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        if {[lindex [dict get $released $name] 0] ni $fill_masters} {
-            eco_error "released cell $name was removed"
-        }
-        incr gone
-        continue
-    }
-    lassign [dict get $released $name] master location orient
-    if {[[$inst getMaster] getName] ne $master} {
-        incr resized
-    }
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-        incr moved
-        puts "eco_tick: $name ($master) moved from $location to [$inst getLocation]"
-    }
-}
+lassign [released_changes] moved resized gone
 puts "eco_tick: released cells moved $moved, resized $resized, fill and decaps removed $gone"
 if {$moved > 0 || $resized > 0} {
     eco_error "released cells changed: $moved moved, $resized resized"
