@@ -7,6 +7,17 @@ package flow_model_pkg;
   localparam int SET_HEADER_BYTES = 4;
   localparam int FIRST_SET_HEADER = 58;
 
+  // Inactivity timer: ticks 1,024 cycles apart from edge 26 of a core reset's rise, and a
+  // restart 6 cycles after the record's acceptance, 7 with the extra set header cycle
+  localparam int TICK_CYCLES = 1024;
+  localparam int RESET_END_EDGE = 26;
+  localparam int RESTART_CYCLES = 6;
+  localparam int JOIN_MARGIN = 4;
+
+  // A record to a message that holds more than this many bytes may close it, so a timer close
+  // waits for its slot in cycle 6
+  localparam int HOLD_BYTES = 960;
+
   typedef byte unsigned byte_list_t[$];
 
   // Templates
@@ -89,6 +100,20 @@ package flow_model_pkg;
       records++;
     endfunction
   endclass
+
+  // Timer
+
+  function automatic longint restart_edge(longint accepted, bit set_cycle);
+    return accepted + RESTART_CYCLES + longint'(set_cycle);
+  endfunction
+
+  // The timer expires at the timeout's last tick after the restart. A restart on a tick edge
+  // does not count that tick. Cycles are counted as in reset_end, the cycle of edge 26.
+  function automatic longint timer_expiry(longint reset_end, longint restart, int timeout);
+    longint first_tick;
+    first_tick = reset_end + ((restart - reset_end) / TICK_CYCLES + 1) * TICK_CYCLES;
+    return first_tick + longint'(timeout - 1) * TICK_CYCLES;
+  endfunction
 
   // Ones' complement arithmetic
 
@@ -400,7 +425,8 @@ package flow_model_pkg;
     return failures;
   endfunction
 
-  // Runs the worked examples in case_directory and the set, close and sequence_number cases below.
+  // Runs the worked examples in case_directory and the set, close, sequence_number and timer
+  // cases below.
   // Returns the number of failures.
   function automatic int self_check(string case_directory);
     record_list_t records;
@@ -486,6 +512,16 @@ package flow_model_pkg;
     failures += expect_value("flush: messages", plan.size(), 2);
     if (plan.size() == 2)
       failures += expect_value("flush: second sequence_number", plan[1].sequence_number, 7);
+
+    // timer windows of a one-tick timeout, edges counted from the rise of the core reset
+    failures += expect_value("timer: restart edge", restart_edge(1044, 0), 1050);
+    failures += expect_value("timer: restart before a tick", timer_expiry(26, restart_edge(1043, 0), 1), 1050);
+    failures += expect_value("timer: restart on a tick", timer_expiry(26, restart_edge(1044, 0), 1), 2074);
+    failures += expect_value("timer: restart after a tick", timer_expiry(26, restart_edge(1045, 0), 1), 2074);
+    failures += expect_value("timer: set header", timer_expiry(26, restart_edge(1043, 1), 1), 2074);
+    failures += expect_value("timer: two ticks", timer_expiry(26, restart_edge(1043, 0), 2), 2074);
+    failures += expect_value("timer: two ticks on a tick", timer_expiry(26, restart_edge(1044, 0), 2), 3098);
+    failures += expect_value("timer: last joining edge", timer_expiry(26, restart_edge(1043, 0), 1) - JOIN_MARGIN, 1046);
     return failures;
   endfunction
 

@@ -12,9 +12,6 @@ package flow_bench_pkg;
   // word may see either state, because the interface leaves that race open.
   localparam int RACE_WINDOW = 64;
 
-  // Port-to-close jitter allowed around an inactivity timeout, in core cycles
-  localparam int TIMER_SLACK = 3;
-
   // Core cycles for an inject reset to reach the core side of the export queues
   localparam int INJECT_RESET_MARGIN = 16;
 
@@ -73,6 +70,7 @@ package flow_bench_pkg;
     int stream;
     int serial;
     longint not_before;
+    int take_wait;
     longint cycle;
   endclass
 
@@ -96,7 +94,7 @@ package flow_bench_pkg;
     int messages;
     bit has_last;
     message_layout last_layout;
-    longint last_accept;
+    longint last_restart;
     longint last_seen;
     int last_stream0_out;
   endclass
@@ -111,6 +109,8 @@ package flow_bench_pkg;
     longint cycle;
     realtime accept_time;
     int epoch;
+    int take_wait;
+    longint restart;
     int stream0_index;
     template_version stream0_template;
     bit stream0_collector_valid;
@@ -146,6 +146,10 @@ package flow_bench_pkg;
     bit stream0_since_token;
     int last_version_seen;
     bit strict_timer;
+    int last_number;
+    int last_epoch;
+    longint last_cycle;
+    longint expiries[$];
 
     function new(int index);
       this.index = index;
@@ -154,6 +158,9 @@ package flow_bench_pkg;
       stream0_since_token = 0;
       last_version_seen = -1;
       strict_timer = 0;
+      last_number = -1;
+      last_epoch = -1;
+      last_cycle = -1;
     endfunction
 
     function int depth(int stream);
@@ -231,6 +238,7 @@ package flow_bench_pkg;
     byte unsigned staging_bytes[SLICES][32];
     export_time_entry export_times[$];
     int core_epoch;
+    longint reset_end[int];
     longint inject_reset_cycle;
     int inject_resets;
     int header_serial;
@@ -255,10 +263,14 @@ package flow_bench_pkg;
     realtime accept_time[longint];
 
     // Where each record was found, for runs that check an exact outcome: the number of its
-    // collector's message, its place in that message, and the acceptance cycles of the
-    // header and template versions it carries
+    // collector's message, its place in that message, the number of its message on the
+    // export bus, and the acceptance cycles of the header and template versions it carries
     int placed_message[longint];
     int placed_index[longint];
+    int placed_arrival[longint];
+
+    // Edges that end a cycle in which a slot in cycle 6 may close a message, by hold_key()
+    bit close_held[longint];
     longint placed_header[longint];
     longint placed_template[longint];
     int unsigned placed_export_time[longint];
@@ -410,7 +422,7 @@ package flow_bench_pkg;
     // Accepted words
 
     function void accept_word(int stream, logic [255:0] data, logic [15:0] meta, int serial,
-                              longint cycle);
+                              longint cycle, int take_wait = 0);
       int kind;
       int opcode;
       int slice;
@@ -458,6 +470,7 @@ package flow_bench_pkg;
       record.cycle = cycle;
       record.accept_time = $realtime;
       record.epoch = core_epoch;
+      record.take_wait = take_wait;
       record.stream0_index = -1;
       if (stream == 0) begin
         version = template_at(slice, number, cycle);
@@ -510,6 +523,71 @@ package flow_bench_pkg;
         foreach (collectors[i].versions[k])
           collectors[i].versions[k].has_last = 0;
       end
+    endfunction
+
+    // Timer ticks
+
+    function void core_release(longint first_edge);
+      reset_end[core_epoch] = first_edge + RESET_END_EDGE - 1;
+    endfunction
+
+    // The first tick edge after a cycle
+    function longint next_tick(longint cycle);
+      return timer_expiry(reset_end[core_epoch], cycle, 1);
+    endfunction
+
+    // A record takes the extra set header cycle when its template number differs from the
+    // collector's previous record, and as the first record after a reset or after a template
+    // write to the slice.
+    function bit takes_set_cycle(collector_state state, record_item record);
+      template_version history[$];
+      if (state.last_epoch != record.epoch || state.last_number != record.template_number)
+        return 1;
+      for (int t = 0; t < TEMPLATES; t++) begin
+        history = templates[record.slice*TEMPLATES+t];
+        foreach (history[i])
+          if (history[i].cycle > state.last_cycle && history[i].cycle < record.cycle)
+            return 1;
+      end
+      return 0;
+    endfunction
+
+    static function longint hold_key(int slice, longint cycle);
+      return cycle * SLICES + slice;
+    endfunction
+
+    // A timer that expires at an edge closes in the cycle after it, or a cycle later for each
+    // slot in cycle 6 that may close a message. When both collectors of a slice expire at the
+    // same tick edge, collector 0 closes first and collector 1 in the next cycle that is free.
+    // Each cycle of delay keeps a record accepted one edge later. Collector 0's message leaves
+    // first, so its expiry is known here, and the slots are those of records already seen.
+    function int join_margin(collector_state state, longint expiry);
+      collector_state first;
+      int slice;
+      int turns;
+      longint close_edge;
+      slice = state.index / COLLECTORS;
+      turns = 1;
+      if (state.index % COLLECTORS != 0) begin
+        first = collectors[state.index - state.index % COLLECTORS];
+        if (first.strict_timer)
+          foreach (first.expiries[i])
+            if (first.expiries[i] == expiry)
+              turns = 2;
+      end
+      close_edge = expiry;
+      for (int turn = 0; turn < turns; turn++)
+        do
+          close_edge++;
+        while (close_held.exists(hold_key(slice, close_edge)));
+      return JOIN_MARGIN + 1 - int'(close_edge - expiry);
+    endfunction
+
+    // A record that waited to be taken counts as accepted that many edges later.
+    static function string acceptance(record_item record);
+      if (record.take_wait == 0)
+        return $sformatf("accepted at cycle %0d", record.cycle);
+      return $sformatf("accepted at cycle %0d and taken %0d cycles late", record.cycle, record.take_wait);
     endfunction
 
     // Record status
@@ -798,17 +876,20 @@ package flow_bench_pkg;
       return 1;
     endfunction
 
-    // A flush can have closed the last message of a header if every stream-0 record ahead of
-    // it is in that message or earlier, and it was accepted before that message left.
+    // A flush can have closed the last message of a header if it was accepted after the
+    // header's commit and before that message left, and every stream-0 record ahead of it is
+    // in that message or earlier. A flush left over from before the commit must not pass a
+    // timer close of the new header's messages.
     function bit token_fits(flush_token token, header_version version);
-      return token.needed_stream0 <= version.last_stream0_out && token.cycle < version.last_seen;
+      return token.cycle > version.cycle && token.cycle < version.last_seen &&
+             token.needed_stream0 <= version.last_stream0_out;
     endfunction
 
     // A close that is not caused by size or set count needs a flush, a timer or a reset.
     function void justify_close(header_version version, record_item next_record,
                                 template_version next_version, string where);
       collector_state state;
-      longint gap;
+      longint expiry;
       state = collectors[version.collector];
       if (next_record != null && !version.last_layout.fits(next_version.id, next_version.length)) begin
         if (version.last_layout.needs_set_header(next_version.id) && version.last_layout.sets >= SET_LIMIT)
@@ -833,10 +914,11 @@ package flow_bench_pkg;
         end
       if (version.timeout != 0) begin
         if (state.strict_timer && next_record != null) begin
-          gap = next_record.cycle - version.last_accept;
-          if (gap < version.timeout - TIMER_SLACK)
-            fail($sformatf("collector %0d.%0d %s: closed by no flush, size or set count, and the next record came %0d cycles after the last (timeout %0d)",
-                           version.collector / COLLECTORS, version.collector % COLLECTORS, where, gap, version.timeout));
+          expiry = timer_expiry(reset_end[version.epoch], version.last_restart, version.timeout);
+          if (next_record.cycle + next_record.take_wait <= expiry - join_margin(state, expiry))
+            fail($sformatf("collector %0d.%0d %s: closed by no flush, size or set count, but the next record was %s and the timer restarted at %0d expires at %0d (timeout %0d ticks)",
+                           version.collector / COLLECTORS, version.collector % COLLECTORS, where,
+                           acceptance(next_record), version.last_restart, expiry, version.timeout));
         end
         timer_closes++;
         return;
@@ -870,8 +952,10 @@ package flow_bench_pkg;
       int wrong;
       bit loss_possible;
       longint latest_accept;
-      longint gap;
+      longint expiry;
       string where;
+      bit set_cycle;
+      int open_bytes;
 
       messages++;
       if (bytes.size() <= HEADER_BYTES || bytes.size() > MESSAGE_LIMIT) begin
@@ -978,14 +1062,42 @@ package flow_bench_pkg;
                       $sformatf("message %0d", messages_per_collector[version.collector] - 1));
 
       // timer inside the message
-      if (state.strict_timer && version.timeout != 0)
-        for (int i = 1; i < hits.size(); i++) begin
-          gap = hits[i].record.cycle - hits[i-1].record.cycle;
-          if (gap > version.timeout + TIMER_SLACK)
-            fail($sformatf("collector %0d.%0d %s: records %0d and %0d accepted %0d cycles apart share a message (timeout %0d)",
-                           version.collector / COLLECTORS, version.collector % COLLECTORS, where,
-                           hits[i-1].record.serial, hits[i].record.serial, gap, version.timeout));
+      if (state.strict_timer) begin
+        layout = new();
+        foreach (hits[i]) begin
+          set_cycle = takes_set_cycle(state, hits[i].record);
+          hits[i].record.restart = restart_edge(hits[i].record.cycle + hits[i].record.take_wait, set_cycle);
+
+          // Slots that hold the slice's timer closes: the set header cycle one edge before the
+          // restart, and the record's own slot at the restart while its open message holds
+          // more than 960 bytes. A first record that closed the previous message by size in
+          // its own slot saw that message still open.
+          open_bytes = layout.bytes;
+          if (i == 0 && version.has_last && !version.last_layout.fits(hits[0].version.id, hits[0].version.length) &&
+              !version.last_layout.needs_set_header(hits[0].version.id))
+            open_bytes = version.last_layout.bytes;
+          if (set_cycle)
+            close_held[hold_key(version.collector / COLLECTORS, hits[i].record.restart - 1)] = 1;
+          if (open_bytes > HOLD_BYTES)
+            close_held[hold_key(version.collector / COLLECTORS, hits[i].record.restart)] = 1;
+          layout.add(hits[i].version.id, hits[i].version.length);
+
+          state.last_number = hits[i].record.template_number;
+          state.last_epoch = hits[i].record.epoch;
+          state.last_cycle = hits[i].record.cycle;
         end
+        for (int i = 1; i < hits.size() && version.timeout != 0; i++) begin
+          expiry = timer_expiry(reset_end[version.epoch], hits[i-1].record.restart, version.timeout);
+          if (hits[i].record.cycle + hits[i].record.take_wait > expiry - join_margin(state, expiry))
+            fail($sformatf("collector %0d.%0d %s: records %0d and %0d share a message, but the second was %s and the timer restarted at %0d expired at %0d (timeout %0d ticks)",
+                           version.collector / COLLECTORS, version.collector % COLLECTORS, where,
+                           hits[i-1].record.serial, hits[i].record.serial, acceptance(hits[i].record),
+                           hits[i-1].record.restart, expiry, version.timeout));
+        end
+        if (version.timeout != 0)
+          state.expiries.push_back(timer_expiry(reset_end[version.epoch], hits[hits.size()-1].record.restart,
+                                                version.timeout));
+      end
 
       // state for the next message
       layout = new();
@@ -996,6 +1108,7 @@ package flow_bench_pkg;
         seen_time[key(hits[i].record.stream, hits[i].record.serial)] = $realtime;
         placed_message[key(hits[i].record.stream, hits[i].record.serial)] = messages_per_collector[version.collector];
         placed_index[key(hits[i].record.stream, hits[i].record.serial)] = i;
+        placed_arrival[key(hits[i].record.stream, hits[i].record.serial)] = messages;
         placed_header[key(hits[i].record.stream, hits[i].record.serial)] = version.cycle;
         placed_template[key(hits[i].record.stream, hits[i].record.serial)] = hits[i].version.cycle;
         placed_export_time[key(hits[i].record.stream, hits[i].record.serial)] = get32(bytes, 46);
@@ -1004,7 +1117,7 @@ package flow_bench_pkg;
         fail($sformatf("collector %0d.%0d %s holds %0d sets, more than four",
                        version.collector / COLLECTORS, version.collector % COLLECTORS, where, layout.sets));
       version.last_layout = layout;
-      version.last_accept = hits[hits.size()-1].record.cycle;
+      version.last_restart = hits[hits.size()-1].record.restart;
       version.last_stream0_out = state.stream0_out;
       version.last_seen = now;
       version.has_last = 1;

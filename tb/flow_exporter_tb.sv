@@ -211,8 +211,10 @@ module flow_exporter_tb;
       core_resets++;
       core_ready_before = ready_sample;
     end
-    if (rst_core_n === 1'b1 && core_in_reset)
+    if (rst_core_n === 1'b1 && core_in_reset) begin
       core_in_reset = 0;
+      board.core_release(core_cycle);
+    end
     if (core_release_watch) begin
       core_reset_edges++;
       if (!core_in_reset)
@@ -243,7 +245,7 @@ module flow_exporter_tb;
         word.cycle = core_cycle;
         holding[s] = 0;
         accepted[s]++;
-        board.accept_word(s, word.data, word.meta, word.serial, core_cycle);
+        board.accept_word(s, word.data, word.meta, word.serial, core_cycle, word.take_wait);
         if (accept_log_on && s == accept_log_stream)
           accept_log.push_back(core_cycle);
       end
@@ -441,6 +443,7 @@ module flow_exporter_tb;
     word.meta = meta;
     word.serial = -1;
     word.not_before = 0;
+    word.take_wait = 0;
     word.cycle = -1;
     return word;
   endfunction
@@ -641,6 +644,48 @@ module flow_exporter_tb;
       @(negedge clk_core);
   endtask
 
+  // A word that must be accepted exactly at the given cycle
+  task automatic send_at(string what, int stream, stream_word word, longint cycle);
+    word.not_before = cycle;
+    send(stream, word);
+    while (word.cycle < 0)
+      @(negedge clk_core);
+    if (word.cycle != cycle)
+      board.fail($sformatf("%s: word %0d of stream %0d offered for cycle %0d was accepted at cycle %0d",
+                           what, word.serial, stream, cycle, word.cycle));
+  endtask
+
+  // A record for an exact acceptance edge. take_wait is the number of cycles that the slice's
+  // round robin will take it late, for the scoreboard's timer checks.
+  function automatic stream_word planned_record(int stream, int slice, int collector, longint cycle, int take_wait,
+                                                int number = 0);
+    stream_word word;
+    word = record_word(stream, slice, collector, number);
+    word.stream = stream;
+    word.not_before = cycle;
+    word.take_wait = take_wait;
+    return word;
+  endfunction
+
+  // Words of several streams queued at once, so that two can be accepted at the same edge or
+  // one edge apart. Each stream's words must be listed in order.
+  task automatic send_planned(string what, stream_word words [$]);
+    bit waiting;
+    foreach (words[i])
+      send(words[i].stream, words[i]);
+    do begin
+      @(negedge clk_core);
+      waiting = 0;
+      foreach (words[i])
+        if (words[i].cycle < 0)
+          waiting = 1;
+    end while (waiting);
+    foreach (words[i])
+      if (words[i].cycle != words[i].not_before)
+        board.fail($sformatf("%s: word %0d of stream %0d offered for cycle %0d was accepted at cycle %0d",
+                             what, words[i].serial, words[i].stream, words[i].not_before, words[i].cycle));
+  endtask
+
   task automatic wait_seen(int stream, int serial, real limit_ns, output bit seen);
     realtime start;
     start = $realtime;
@@ -720,6 +765,20 @@ module flow_exporter_tb;
     if (a >= 0 && b >= 0 && b <= a)
       board.fail($sformatf("%s: records %0d.%0d and %0d.%0d are in messages %0d and %0d, expected the second in a later message",
                            what, first.stream, first.serial, second.stream, second.serial, a, b));
+  endfunction
+
+  // The message that holds the first record left the export bus before the one that holds
+  // the second
+  function automatic void expect_left_before(string what, stream_word first, stream_word second);
+    int a;
+    int b;
+    if (message_of(what, first) < 0 || message_of(what, second) < 0)
+      return;
+    a = board.placed_arrival[word_key(first)];
+    b = board.placed_arrival[word_key(second)];
+    if (a >= b)
+      board.fail($sformatf("%s: the message of record %0d.%0d left as message %0d of the bus, not before that of record %0d.%0d (message %0d)",
+                           what, first.stream, first.serial, a, second.stream, second.serial, b));
   endfunction
 
   // Records of one collector in exactly this order
@@ -1127,7 +1186,7 @@ module flow_exporter_tb;
 
     send_template(3, 0, 32'hffff_ffff, 32, 8'h30);
     send_header(3, 0, 0);
-    send_header(3, 1, 30);
+    send_header(3, 1, 1);
     wait_all_idle();
     wait_core(50);
     ready_mode = READY_LOW;
@@ -1138,11 +1197,13 @@ module flow_exporter_tb;
     wait_core(1500);
 
     // An expired timer waits for the other half, and a record that comes first joins the
-    // open message.
+    // open message. The expiry is taken from the later restart of a set header, so the timer
+    // has expired either way.
     timed[0] = record_word(0, 3, 1, 0);
     send(0, timed[0]);
-    wait_core(100);
+    wait_stream_idle(0);
     timed[1] = record_word(0, 3, 1, 0);
+    timed[1].not_before = board.next_tick(restart_edge(timed[0].cycle, 1)) + 16;
     send(0, timed[1]);
 
     // The first flush closes collector 0's message at once, and its drain waits. The second
@@ -1204,6 +1265,51 @@ module flow_exporter_tb;
     closes_checked.push_back('{"records behind the one that waited", held, behind[1], 1});
   endtask
 
+  // A record that joins while the expired timer waits for the other half restarts the timer,
+  // so once the half is free the message stays open until that record's own expiry. The
+  // held message must have left the bus well before then, or the case shows nothing.
+  task automatic timer_restart_against_drain();
+    stream_word restarted [4];
+    stream_word held;
+    longint expiry;
+    bit seen;
+
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 89; i++)
+      send_record(0, 3, 1, 0);
+    held = record_word(0, 3, 1, 0);
+    send(0, held);
+    send_flush(3, 1);
+    wait_all_idle();
+    wait_core(1500);
+
+    restarted[0] = record_word(0, 3, 1, 0);
+    send(0, restarted[0]);
+    wait_stream_idle(0);
+    expiry = board.next_tick(restart_edge(restarted[0].cycle, 1));
+    restarted[1] = record_word(0, 3, 1, 0);
+    send_at("closes", 0, restarted[1], expiry + 10);
+    expiry = board.next_tick(restart_edge(restarted[1].cycle, 0));
+    wait_core(10);
+    ready_mode = READY_HIGH;
+    wait_seen(0, held.serial, 2000.0, seen);
+    if (!seen || core_cycle > expiry - 100)
+      board.fail($sformatf("closes: the held message left at cycle %0d, too late for a timer that expires at %0d",
+                           core_cycle, expiry));
+
+    restarted[2] = record_word(0, 3, 1, 0);
+    send_at("closes", 0, restarted[2], expiry - JOIN_MARGIN);
+    expiry = board.next_tick(restart_edge(restarted[2].cycle, 0));
+    restarted[3] = record_word(0, 3, 1, 0);
+    send_at("closes", 0, restarted[3], expiry - JOIN_MARGIN + 1);
+    settle();
+    send_flush(3, 1);
+    settle();
+    closes_checked.push_back('{"record after the expiry while the timer waits for the other half", restarted[0], restarted[1], 1});
+    closes_checked.push_back('{"timer restarted by that record, next record at the last joining edge", restarted[1], restarted[2], 1});
+    closes_checked.push_back('{"timer restarted by that record, next record at the first closing edge", restarted[2], restarted[3], 0});
+  endtask
+
   // Back-to-back closes and a close that waits behind another collector's drain
   task automatic run_closes();
     int close_delays [4] = '{0, 3, 8, 20};
@@ -1260,6 +1366,7 @@ module flow_exporter_tb;
       settle();
     end
     closes_against_drain();
+    timer_restart_against_drain();
     finish_and_drain();
     foreach (closes_checked[k])
       if (closes_checked[k].same)
@@ -1503,49 +1610,364 @@ module flow_exporter_tb;
       board.fail("no inject reset caught a message on the bus");
   endtask
 
-  // Timer expiry and flush in the same and adjacent cycles as an append
+  // Pairs of records whose messages the timer_flush run checks at its end, and pairs whose
+  // messages must leave the export bus in this order
+  message_pair_t timer_checked [$];
+  message_pair_t timer_ordered [$];
+
+  // Exact windows on collector 0 of a slice that one stream feeds alone. A lead record opens
+  // a message, the previous record joins it and restarts the timer one edge before, on or one
+  // edge after a tick, and the next record comes at the last edge that joins the message or
+  // at the first that finds it closed. Templates 0 and 1 alternate where a record is to take
+  // the set header cycle.
+  task automatic timer_windows(string what, int stream, int slice, int timeout, bit previous_set, bit next_set);
+    string places [3] = '{"one edge before a tick", "on a tick", "one edge after a tick"};
+    stream_word lead;
+    stream_word previous;
+    stream_word next;
+    longint tick;
+    longint expiry;
+    string label;
+    int number;
+
+    number = 0;
+    tick = board.next_tick(core_cycle + 40);
+    for (int place = 0; place < 3; place++)
+      for (int joins = 1; joins >= 0; joins--) begin
+        lead = record_word(stream, slice, 0, number);
+        send_at(what, stream, lead, tick - 20);
+        if (previous_set)
+          number = 1 - number;
+        previous = record_word(stream, slice, 0, number);
+        send_at(what, stream, previous, tick + place - 1 - RESTART_CYCLES - previous_set);
+        if (next_set)
+          number = 1 - number;
+        next = record_word(stream, slice, 0, number);
+        expiry = tick + (place == 0 ? timeout - 1 : timeout) * TICK_CYCLES;
+        send_at(what, stream, next, expiry - JOIN_MARGIN + 1 - joins);
+        // The label is formatted apart, since Verilator cannot take $sformatf inside the pattern.
+        label = $sformatf("%s: timeout of %0d ticks, restart %s, previous record %s a set header, next record %s one at the %s edge",
+                          what, timeout, places[place], previous_set ? "with" : "without",
+                          next_set ? "with" : "without", joins ? "last joining" : "first closing");
+        timer_checked.push_back('{label, previous, next, joins});
+
+        // the next lead a tick after the last record's timer has expired
+        tick = expiry + (timeout + 1) * TICK_CYCLES;
+      end
+  endtask
+
+  // Slice 2 with a timeout of one tick on both collectors, fed by stream 1 for collector 1
+  // and stream 2 for collector 0. Stream 2 is always the last taken before a pair, so of two
+  // records accepted at the same edge the round robin takes stream 1 first and the record on
+  // stream 2 a cycle late. A previous record taken late restarts its timer on the tick
+  // instead of one edge before it, and a next record taken late has its last joining edge
+  // one edge earlier.
+  task automatic late_take_windows();
+    string late_places [3] = '{"the tick minus 3", "the last joining edge", "the first closing edge"};
+    longint late_offsets [3] = '{-3, TICK_CYCLES - JOIN_MARGIN, TICK_CYCLES - JOIN_MARGIN + 1};
+    stream_word words [$];
+    stream_word lead [2];
+    stream_word previous [2];
+    stream_word next [2];
+    stream_word rival;
+    longint tick;
+    string label;
+
+    tick = board.next_tick(core_cycle + 40);
+
+    // previous records on both streams at the same edge, restarting one edge before the tick
+    // and, taken late, on it
+    for (int place = 0; place < 3; place++) begin
+      lead[1] = planned_record(1, 2, 1, tick - 20, 0);
+      lead[0] = planned_record(2, 2, 0, tick - 19, 0);
+      previous[1] = planned_record(1, 2, 1, tick - RESTART_CYCLES - 1, 0);
+      previous[0] = planned_record(2, 2, 0, tick - RESTART_CYCLES - 1, 1);
+      next[1] = planned_record(1, 2, 1, tick - JOIN_MARGIN + (place == 1 ? 1 : 0), 0);
+      next[0] = planned_record(2, 2, 0, tick + late_offsets[place], 0);
+      words = '{lead[1], lead[0], previous[1], previous[0], next[1], next[0]};
+      send_planned("timer_flush", words);
+      label = $sformatf("timer_flush: collector 2.0, previous record taken a cycle late restarting on a tick, next record at %s",
+                        late_places[place]);
+      timer_checked.push_back('{label, previous[0], next[0], place < 2});
+      label = $sformatf("timer_flush: collector 2.1, previous record taken first restarting before a tick, next record at the %s edge",
+                        place == 1 ? "first closing" : "last joining");
+      timer_checked.push_back('{label, previous[1], next[1], place != 1});
+      tick += 3 * TICK_CYCLES;
+    end
+
+    // a next record to collector 0 taken late behind one to collector 1 at the same edge
+    for (int joins = 1; joins >= 0; joins--) begin
+      lead[1] = planned_record(1, 2, 1, tick - 20, 0);
+      lead[0] = planned_record(2, 2, 0, tick - 19, 0);
+      previous[0] = planned_record(2, 2, 0, tick - RESTART_CYCLES - 1, 0);
+      rival = planned_record(1, 2, 1, tick - JOIN_MARGIN - joins, 0);
+      next[0] = planned_record(2, 2, 0, tick - JOIN_MARGIN - joins, 1);
+      words = '{lead[1], lead[0], previous[0], rival, next[0]};
+      send_planned("timer_flush", words);
+      label = $sformatf("timer_flush: collector 2.0, next record accepted at the expiry edge minus %0d and taken a cycle late",
+                        JOIN_MARGIN + joins);
+      timer_checked.push_back('{label, previous[0], next[0], joins});
+      label = $sformatf("timer_flush: collector 2.1, record taken first at the expiry edge minus %0d, beside a late one to collector 0",
+                        JOIN_MARGIN + joins);
+      timer_checked.push_back('{label, lead[1], rival, 1});
+      tick += 3 * TICK_CYCLES;
+    end
+    while (core_cycle < tick - 2 * TICK_CYCLES + 40)
+      @(negedge clk_core);
+  endtask
+
+  // Slice 3 with a timeout of two ticks on both collectors, fed by stream 3 for collector 0
+  // and stream 0 for collector 1. Both restart between the same pair of ticks, collector 0
+  // one edge after the first of them, so both expire at the same edge. Collector 0 closes
+  // first and collector 1 a cycle later, so collector 1 keeps a record accepted at the
+  // expiry edge minus 3, a record to collector 0 at that edge opens the next message, and
+  // collector 0's message leaves first.
+  task automatic shared_expiry_windows();
+    stream_word words [$];
+    stream_word lead [2];
+    stream_word previous [2];
+    stream_word next [2];
+    longint tick;
+    longint expiry;
+    string label;
+
+    tick = board.next_tick(core_cycle + 320);
+    for (int joins = 1; joins >= 0; joins--) begin
+      expiry = tick + 2 * TICK_CYCLES;
+      lead[0] = planned_record(3, 3, 0, tick - 300, 0);
+      previous[0] = planned_record(3, 3, 0, tick - RESTART_CYCLES + 1, 0);
+      lead[1] = planned_record(0, 3, 1, tick + 300, 0);
+      previous[1] = planned_record(0, 3, 1, tick + 500, 0);
+      next[1] = planned_record(0, 3, 1, expiry - JOIN_MARGIN + 2 - joins, 0);
+      words = '{lead[0], previous[0], lead[1], previous[1], next[1]};
+      if (!joins) begin
+        next[0] = planned_record(3, 3, 0, expiry - JOIN_MARGIN + 1, 0);
+        words.push_back(next[0]);
+      end
+      send_planned("timer_flush", words);
+      label = $sformatf("timer_flush: both collectors of slice 3 expiring together, record to collector 1 at the expiry edge minus %0d",
+                        joins ? 3 : 2);
+      timer_checked.push_back('{label, previous[1], next[1], joins});
+      if (!joins)
+        timer_checked.push_back('{"timer_flush: both collectors of slice 3 expiring together, record to collector 0 at the expiry edge minus 3",
+                                  previous[0], next[0], 0});
+      label = $sformatf("timer_flush: both collectors of slice 3 expiring together, collector 0's message first (record to collector 1 at the expiry edge minus %0d)",
+                        joins ? 3 : 2);
+      timer_ordered.push_back('{label, previous[0], previous[1], 1});
+      tick = expiry + 3 * TICK_CYCLES;
+    end
+    while (core_cycle < expiry + 2 * TICK_CYCLES + 40)
+      @(negedge clk_core);
+  endtask
+
+  // Slices 0 and 1 with a timeout of one tick on collector 0 and none on collector 1, whose
+  // message a flush closes after each trial so that it leaves first. Collector 0's previous
+  // record restarts the timer one edge before the tick, so the timer expires at the tick. A
+  // record to collector 1 accepted 5 edges before the tick puts a slot in cycle 6 in the
+  // cycle after it when it takes the set header cycle (slice 0), or when collector 1's
+  // message holds more than 960 bytes (slice 1). That slot holds the timer's close for a
+  // cycle, so collector 0's next record still joins at the tick minus 3.
+  task automatic close_hold_windows();
+    int other_offsets [4] = '{5, 5, 4, 5};
+    bit other_sets [4] = '{1, 1, 1, 0};
+    int next_offsets [4] = '{3, 2, 3, 3};
+    int next_waits [4] = '{0, 0, 1, 0};
+    int fill_numbers [4] = '{3, 3, 2, 3};
+    int fill_bytes [4] = '{961, 961, 960, 961};
+    int full_offsets [4] = '{5, 5, 5, 4};
+    int full_next_offsets [4] = '{3, 2, 3, 3};
+    stream_word words [$];
+    stream_word previous [2];
+    stream_word other [2];
+    stream_word next [2];
+    stream_word fill;
+    stream_word flush;
+    longint tick;
+    string label;
+    int number;
+
+    number = 0;
+    tick = board.next_tick(core_cycle + 400);
+    for (int trial = 0; trial < 4; trial++) begin
+      words.delete();
+
+      // Collector 1.1 filled to 960 or 961 bytes: 27 records of 32 bytes, then a set header
+      // and one record of 30 or 31 bytes. The first record is alone, as its set header cycle
+      // would hold the next one.
+      fill = planned_record(0, 1, 1, tick - 310, 0, 1);
+      words.push_back(fill);
+      for (int i = 1; i < 27; i++)
+        words.push_back(planned_record(0, 1, 1, tick - 301 + i, 0, 1));
+      words.push_back(planned_record(0, 1, 1, tick - 250, 0, fill_numbers[trial]));
+
+      // leads, and previous records restarting one edge before the tick
+      for (int slice = 0; slice < 2; slice++) begin
+        words.push_back(planned_record(slice == 0 ? 1 : 3, slice, 0, tick - 20, 0));
+        previous[slice] = planned_record(slice == 0 ? 1 : 3, slice, 0, tick - RESTART_CYCLES - 1, 0);
+        words.push_back(previous[slice]);
+      end
+
+      // Records to collector 1 next to the expiry, then collector 0's next records. A next
+      // record one edge behind a set header cycle waits a cycle in the slice.
+      if (other_sets[trial])
+        number = 1 - number;
+      other[0] = planned_record(2, 0, 1, tick - other_offsets[trial], 0, number);
+      other[1] = planned_record(0, 1, 1, tick - full_offsets[trial], 0, fill_numbers[trial]);
+      next[0] = planned_record(1, 0, 0, tick - next_offsets[trial], next_waits[trial]);
+      next[1] = planned_record(3, 1, 0, tick - full_next_offsets[trial], 0);
+      words.push_back(other[0]);
+      words.push_back(other[1]);
+      words.push_back(next[0]);
+      words.push_back(next[1]);
+      for (int slice = 1; slice >= 0; slice--) begin
+        flush = flush_word(slice, 1);
+        flush.stream = 0;
+        flush.not_before = tick + 100 + 2 * (1 - slice);
+        words.push_back(flush);
+      end
+      send_planned("timer_flush", words);
+
+      label = $sformatf("timer_flush: collector 0.0 expiring at a tick, record to collector 0.1 at the tick minus %0d %s the set header cycle, next record at the tick minus %0d%s",
+                        other_offsets[trial], other_sets[trial] ? "with" : "without", next_offsets[trial],
+                        next_waits[trial] > 0 ? " waiting a cycle behind it" : "");
+      timer_checked.push_back('{label, previous[0], next[0], trial == 0});
+      label = $sformatf("timer_flush: collector 1.0 expiring at a tick, record to collector 1.1 with %0d bytes open at the tick minus %0d, next record at the tick minus %0d",
+                        fill_bytes[trial], full_offsets[trial], full_next_offsets[trial]);
+      timer_checked.push_back('{label, previous[1], next[1], trial == 0});
+      label = $sformatf("timer_flush: collector 1.1, record at the tick minus %0d joining its message of %0d bytes",
+                        full_offsets[trial], fill_bytes[trial]);
+      timer_checked.push_back('{label, fill, other[1], 1});
+      tick += 2 * TICK_CYCLES;
+    end
+    while (core_cycle < tick - TICK_CYCLES + 40)
+      @(negedge clk_core);
+  endtask
+
+  // Timeout of 2^bit + 1 ticks for a collector of slices 0 to 3 in a round of long_timeouts.
+  // Collector 0 has bits 12 to 15 in round 0 and collector 1 the same bits in reverse order,
+  // so both hold 4,097 ticks in the first round.
+  function automatic int long_timeout_bit(int round, int slice, int collector);
+    return collector == 0 ? 12 - 4 * round + slice : 15 - 4 * round - slice;
+  endfunction
+
+  // Long timeouts on both collectors of slices 0 to 3, which stream s feeds for slice s. After
+  // its first tick a timer loaded with 2^bit + 1 must hold 2^bit, so a decrement or a timer
+  // bit that is stuck at 0 there empties it and the timer expires at that tick. Both timers
+  // restart well before the tick, and a record at the tick minus 3 (collector 0) or minus 2
+  // (collector 1), which finds an early expiry closed, must join. Four rounds cover the 16 bits
+  // of each collector. A last round keeps 65,535 ticks on slice 0 over two ticks.
+  task automatic long_timeouts();
+    stream_word words [$];
+    stream_word previous [4][COLLECTORS];
+    stream_word next [4][COLLECTORS];
+    int timeout [4][COLLECTORS];
+    int slices;
+    longint tick;
+    longint next_offset;
+    string label;
+
+    for (int round = 0; round < 5; round++) begin
+      slices = round < 4 ? 4 : 1;
+      next_offset = round < 4 ? -3 : TICK_CYCLES - 3;
+      for (int slice = 0; slice < slices; slice++)
+        for (int c = 0; c < COLLECTORS; c++) begin
+          timeout[slice][c] = round < 4 ? (1 << long_timeout_bit(round, slice, c)) + 1 : 65535;
+          send_header(slice, c, timeout[slice][c]);
+        end
+      wait_all_idle();
+      tick = board.next_tick(core_cycle + 300);
+
+      // restarts over 30 edges before the tick, next records after one tick or, with 65,535, two
+      words.delete();
+      for (int slice = 0; slice < slices; slice++) begin
+        for (int c = 0; c < COLLECTORS; c++) begin
+          previous[slice][c] = planned_record(slice, slice, c, tick - 40 + c, 0);
+          words.push_back(previous[slice][c]);
+        end
+        for (int c = 0; c < COLLECTORS; c++) begin
+          next[slice][c] = planned_record(slice, slice, c, tick + next_offset + c, 0);
+          words.push_back(next[slice][c]);
+        end
+      end
+      send_planned("timer_flush", words);
+
+      for (int slice = 0; slice < slices; slice++)
+        for (int c = 0; c < COLLECTORS; c++) begin
+          label = $sformatf("timer_flush: collector %0d.%0d, timeout of %0d ticks, next record at the %s tick after the restart minus %0d",
+                            slice, c, timeout[slice][c], round < 4 ? "first" : "second", 3 - c);
+          timer_checked.push_back('{label, previous[slice][c], next[slice][c], 1});
+        end
+    end
+
+    // The open messages leave now, since the core reset later in the run would lose them.
+    for (int slice = 0; slice < 4; slice++)
+      for (int c = 0; c < COLLECTORS; c++)
+        send_flush(slice, c);
+    settle();
+  endtask
+
+  // Timer windows, flushes next to appends and to the expiry, and a core reset in mid-count
   task automatic run_timer_flush();
-    stream_word first_records [$];
-    stream_word second_records [$];
-    bit same_message [$];
     stream_word flush_record;
     stream_word word;
-    stream_word previous_word;
-    int timer_gaps [6] = '{0, 27, 28, 10, 28, 28};
-    int timer_templates [6] = '{0, 0, 0, 1, 1, 1};
-    bit timer_joins [6] = '{0, 1, 0, 1, 1, 0};
-    longint previous;
-    int timeout;
+    stream_word lost;
+    stream_word previous;
+    stream_word next;
+    string label;
+    longint tick;
+    longint moved;
+    realtime start;
     power_on();
     send_export_time(32'h0bad_cafe);
-    for (int slice = 4; slice < 6; slice++) begin
+    for (int slice = 4; slice < 8; slice++) begin
       send_template(slice, 0, rng.mask_of(12), 12, 8'(slice * 16));
       send_template(slice, 1, rng.mask_of(24), 24, 8'(slice * 16 + 1));
       send_template(slice, 2, rng.mask_of(6), 6, 8'(slice * 16 + 2));
+      send_header(slice, 0, slice < 6 ? 1 : 2);
+      board.collectors[slice*COLLECTORS].strict_timer = 1;
     end
-    send_header(4, 0, 40);
     send_header(4, 1, 0);
-    send_header(5, 0, 25);
     send_header(5, 1, 0);
+    for (int slice = 2; slice < 4; slice++) begin
+      send_template(slice, 0, rng.mask_of(12), 12, 8'(slice * 16));
+      for (int c = 0; c < COLLECTORS; c++) begin
+        send_header(slice, c, slice - 1);
+        board.collectors[slice*COLLECTORS+c].strict_timer = 1;
+      end
+    end
+    for (int slice = 0; slice < 2; slice++) begin
+      send_template(slice, 0, rng.mask_of(12), 12, 8'(slice * 16 + 8));
+      send_header(slice, 0, 1);
+      send_header(slice, 1, 0);
+      for (int c = 0; c < COLLECTORS; c++)
+        board.collectors[slice*COLLECTORS+c].strict_timer = 1;
+    end
+    send_template(0, 1, rng.mask_of(12), 12, 8'h09);
+    send_template(1, 1, rng.mask_of(32), 32, 8'h19);
+    send_template(1, 2, rng.mask_of(30), 30, 8'h1a);
+    send_template(1, 3, rng.mask_of(31), 31, 8'h1b);
     wait_all_idle();
     wait_core(50);
 
-    // gaps around the timeout on one collector
-    timeout = 40;
-    board.collectors[4*COLLECTORS+0].strict_timer = 1;
-    word = record_word(0, 4, 0, 0);
-    send(0, word);
-    wait_accepted(0, word.serial);
-    previous = core_cycle;
-    for (int pass = 0; pass < 2; pass++)
-      for (int gap = timeout - 4; gap <= timeout + 4; gap++) begin
-        word = record_word(0, 4, 0, pass == 0 ? 0 : 2);
-        word.not_before = previous + gap;
-        send(0, word);
-        wait_accepted(0, word.serial);
-        previous = core_cycle;
-      end
-    wait_core(3 * timeout);
+    // timeouts of one and two ticks, previous and next record with and without a set header
+    fork
+      timer_windows("timer_flush", 0, 4, 1, 0, 0);
+      timer_windows("timer_flush", 1, 5, 1, 1, 1);
+      timer_windows("timer_flush", 2, 6, 2, 0, 1);
+      timer_windows("timer_flush", 3, 7, 2, 1, 0);
+    join
+
+    // records taken late behind the round robin, and two collectors expiring together
+    fork
+      late_take_windows();
+      shared_expiry_windows();
+    join
+
+    // timer closes held by a slot in cycle 6 that may close the other collector's message
+    close_hold_windows();
+
+    // long timeouts, each timer bit emptied by a stuck decrement within one tick
+    long_timeouts();
 
     // flush next to appends on one stream and racing another
     send_record(0, 4, 1, 0);
@@ -1573,51 +1995,28 @@ module flow_exporter_tb;
     serve_last(0, 4, 1, 0);
     flush_record = record_word(1, 4, 1, 0);
     send_at_once(flush_word(4, 1), flush_record);
-    first_records.push_back(served);
-    second_records.push_back(flush_record);
-    same_message.push_back(1);
+    timer_checked.push_back('{"timer_flush: flush and record in one cycle after stream 0", served, flush_record, 1});
     settle();
     serve_last(1, 4, 1, 0);
     flush_record = record_word(1, 4, 1, 0);
     send_at_once(flush_word(4, 1), flush_record);
-    first_records.push_back(served);
-    second_records.push_back(flush_record);
-    same_message.push_back(0);
+    timer_checked.push_back('{"timer_flush: flush and record in one cycle after stream 1", served, flush_record, 0});
     settle();
     send_flush(4, 1);
 
-    // A timeout of 25 closes the message unless the next record comes within 27 cycles of the
-    // last one, or within 28 when the last one needed a set header (template 1 after 0).
-    word = record_word(0, 5, 0, 0);
-    send(0, word);
-    wait_core(200);
-    for (int i = 0; i < 6; i++) begin
-      previous_word = word;
-      word = record_word(0, 5, 0, timer_templates[i]);
-      if (i > 0)
-        word.not_before = previous_word.cycle + timer_gaps[i];
-      send(0, word);
-      wait_all_idle();
-      if (i > 0) begin
-        first_records.push_back(previous_word);
-        second_records.push_back(word);
-        same_message.push_back(timer_joins[i]);
-      end
-    end
-    wait_core(100);
-
     // a flush landing on the timer's expiry
     for (int delta = -2; delta <= 2; delta++) begin
-      word = record_word(0, 5, 0, 0);
+      tick = board.next_tick(core_cycle + 16);
+      send_at("timer_flush", 0, record_word(0, 4, 0, 0), tick + 10);
+      word = flush_word(4, 0);
+      word.not_before = tick + TICK_CYCLES - RESTART_CYCLES + delta;
       send(0, word);
-      wait_accepted(0, word.serial);
-      word = flush_word(5, 0);
-      word.not_before = core_cycle + 25 + delta;
-      send(0, word);
-      wait_core(80);
+      wait_all_idle();
+      wait_core(40);
     end
 
-    // flush and timer while the other half drains
+    // Flush and timer while the other half drains. Collector 5.0's last record restarts the
+    // timer before a tick while the record ahead of it has just closed a full message.
     for (int i = 0; i < 41; i++)
       send_record(0, 5, 1, 1);
     for (int i = 0; i < 3; i++)
@@ -1627,15 +2026,68 @@ module flow_exporter_tb;
       send_record(0, 5, 1, 0);
     settle();
     send_flush(5, 1);
-    for (int i = 0; i < 42; i++)
-      send_record(0, 5, 0, 1);
+    tick = board.next_tick(core_cycle + 100);
+    for (int i = 0; i < 41; i++) begin
+      word = record_word(0, 5, 0, 1);
+      word.not_before = i == 0 ? tick - 80 : 0;
+      send(0, word);
+    end
+    send_at("timer_flush", 0, record_word(0, 5, 0, 1), tick - 28);
     wait_core(300);
+
+    // Core reset in mid-count, about half a tick away from the old ticks. The open message and
+    // its timer are lost, and the windows then follow the ticks of the new reset.
+    start = $realtime;
+    while (board.outstanding_records(core_cycle) > 0 && $realtime - start < 10000.0)
+      wait_core(100);
+    tick = board.next_tick(core_cycle + 16);
+    lost = record_word(0, 4, 0, 0);
+    send_at("timer_flush", 0, lost, tick + 100);
+    while (core_cycle < tick + 400)
+      @(negedge clk_core);
+    core_reset_pulse(40.0);
+    wait_ready(400);
+    moved = (board.reset_end[board.core_epoch] - board.reset_end[board.core_epoch-1]) % TICK_CYCLES;
+    $display("timer_flush: the core reset moved the ticks by %0d cycles", moved);
+    if (moved < 100 || moved > TICK_CYCLES - 100)
+      board.fail($sformatf("timer_flush: the core reset moved the ticks by %0d cycles, too close to the old ones", moved));
+    send_template(4, 0, rng.mask_of(12), 12, 8'h40);
+    send_template(4, 1, rng.mask_of(24), 24, 8'h41);
+    send_header(4, 0, 1);
+    wait_all_idle();
+
+    // The first record after the reset takes the set header cycle, so its restart falls on the
+    // tick and the next record still joins a tick later.
+    tick = board.next_tick(core_cycle + 60);
+    previous = record_word(0, 4, 0, 0);
+    send_at("timer_flush", 0, previous, tick - RESTART_CYCLES - 1);
+    next = record_word(0, 4, 0, 0);
+    send_at("timer_flush", 0, next, tick + TICK_CYCLES - JOIN_MARGIN);
+    timer_checked.push_back('{"timer_flush: first record after a core reset restarting on a tick, next record at the last joining edge",
+                              previous, next, 1});
+    timer_windows("timer_flush after a core reset", 0, 4, 1, 0, 0);
+
+    // So does the first record after a template write to the slice, even with the template
+    // number unchanged.
+    for (int joins = 1; joins >= 0; joins--) begin
+      tick = board.next_tick(core_cycle + 60);
+      send_template(4, 2, rng.mask_of(6), 6, 8'h42);
+      previous = record_word(0, 4, 0, 0);
+      send_at("timer_flush", 0, previous, tick - RESTART_CYCLES - 1);
+      next = record_word(0, 4, 0, 0);
+      send_at("timer_flush", 0, next, tick + TICK_CYCLES - JOIN_MARGIN + 1 - joins);
+      label = $sformatf("timer_flush: first record after a template write restarting on a tick, next record at the %s edge",
+                        joins ? "last joining" : "first closing");
+      timer_checked.push_back('{label, previous, next, joins});
+    end
     finish_and_drain();
-    foreach (first_records[i])
-      if (same_message[i])
-        expect_same_message("timer_flush", first_records[i], second_records[i]);
+    foreach (timer_checked[k])
+      if (timer_checked[k].same)
+        expect_same_message(timer_checked[k].what, timer_checked[k].first, timer_checked[k].second);
       else
-        expect_later_message("timer_flush", first_records[i], second_records[i]);
+        expect_later_message(timer_checked[k].what, timer_checked[k].first, timer_checked[k].second);
+    foreach (timer_ordered[k])
+      expect_left_before(timer_ordered[k].what, timer_ordered[k].first, timer_ordered[k].second);
   endtask
 
   // Results of packet_against_record: the record, and the packet whose version it must carry
@@ -2165,7 +2617,7 @@ module flow_exporter_tb;
       for (int t = 0; t < 8; t++)
         send_template(i, t, rng.mask_of(default_lengths[t]), default_lengths[t], 8'(i * 16 + t + 1));
       for (int c = 0; c < COLLECTORS; c++) begin
-        timeouts[i*COLLECTORS+c] = rng.chance(40) ? 40 + rng.below(300) : 0;
+        timeouts[i*COLLECTORS+c] = rng.chance(40) ? 1 + rng.below(3) : 0;
         send_header(i, c, timeouts[i*COLLECTORS+c]);
         collector_template[i*COLLECTORS+c] = rng.below(8);
       end
@@ -2186,6 +2638,12 @@ module flow_exporter_tb;
         1: send_export_time(rng.next());
         2: send_header(slice, collector, timeouts[slice*COLLECTORS+collector]);
         3: ready_percent = 30 + rng.below(71);
+        4: begin
+          // a pause of up to two ticks, so that timers expire
+          generators(0);
+          wait_core(rng.below(2 * TICK_CYCLES));
+          generators(1);
+        end
         default: ;
       endcase
     end
