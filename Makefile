@@ -23,7 +23,6 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/equiv.mk
-include tools/eco.mk
 
 .PHONY: all
 all: route-export_slice views-export_slice gds-export_slice route-flow_exporter gds-flow_exporter
@@ -133,17 +132,6 @@ build/$(1)/final/routed.png: build/$(1)/final/$(1).def
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_image_rules,$(level))))
 
-# The release 1.2 ECO's new cells in the changed slice, highlighted among the
-# released ones, with wires hidden
-ECO_CELLS_AREA ?= 38 108 52 122
-build/eco/export_slice/final/eco_cells.png: build/eco/export_slice/final/export_slice.def scripts/eco_picture.tcl
-	DEF=$< PNG=$@ AREA="$(ECO_CELLS_AREA)" RES=0.014 QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_splash -exit scripts/eco_picture.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
-
-.PHONY: images-eco
-images-eco: build/eco/export_slice/final/eco_cells.png
-	cp $< doc/images/export_slice_eco_cells.png
-
 # One slice landing on a memory's supply bar, with the bar's outline from the
 # memory's LEF
 LANDING_AT ?= 106.236 135.072
@@ -218,14 +206,10 @@ early-export_slice: $(SLICE_PLACED)
 early-flow_exporter: build/flow_exporter/synth/flow_exporter.v
 	signoff run signoff/flow_exporter.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early-flow_exporter
 
-# Function: the bench on the RTL, its mutants and coverage, and the patched
-# bench on the patched RTL of release 1.2
-.PHONY: function function-eco
+# Function: the bench on the RTL, its mutants and coverage
+.PHONY: function
 function:
 	signoff run signoff/flow_exporter.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
-
-function-eco: eco-src
-	signoff run signoff/flow_exporter_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function-eco
 
 # Placed-netlist equivalence, scan held off
 .PHONY: equiv-placed equiv-placed-export_slice equiv-placed-flow_exporter
@@ -257,7 +241,6 @@ test:
 	$(MAKE) -j $(TEST_JOBS) $(SLICE_PLACED) build/flow_exporter/synth/flow_exporter.v
 	$(MAKE) -j $(TEST_JOBS) test-checks SIGNOFF_JOBS=4
 	$(MAKE) function SIGNOFF_JOBS=8
-	$(MAKE) function-eco SIGNOFF_JOBS=8
 
 test-checks: early-export_slice early-flow_exporter equiv-bad equiv-placed-export_slice celllist celllist-bad \
 	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice check-floorplan-bad \
@@ -300,39 +283,6 @@ memory-m4-bad: build/flow_exporter/final/flow_exporter.gds
 	grep -q '^MEMORY M4 WIDTH FAIL' build/cases/m4_pad.txt
 	echo "memory M4 check rejects the pad in the corner as expected"
 
-# Release 1.2 ECO sources
-# The released RTL, testbench and model stay as they are. A copy of them
-# takes the patches in eco/, and the ECO's synthesis, sign-off and benches
-# read the copy.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SRC := build/eco/src
-ECO_COPIED := $(RTL_FILES) $(MACRO_MODELS) $(wildcard tb/*) $(wildcard model/*)
-STAMP_eco_src := $(call stamp,eco-src,$(ECO_PATCHES) $(ECO_COPIED))
-$(ECO_SRC)/patched.txt: $(STAMP_eco_src)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $(patch) > /dev/null &&) true
-	$(foreach patch,$(ECO_PATCHES),echo $(patch) $$(sha256sum < $(patch) | cut -c1-16) >> $@;)
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/patched.txt
-
-# GDS of the changed slice, and the released top's layout with it
-ECO_SLICE_GDS := build/eco/export_slice/final/export_slice.gds
-ECO_TOP_FINAL := build/eco/flow_exporter/final
-$(ECO_SLICE_GDS): build/eco/export_slice/final/export_slice.def flow/common/gds_merge.py
-	$(call gds_merge,$(MEMORY_LEFS),$<,export_slice,$@)
-
-$(ECO_TOP_FINAL)/flow_exporter.%: build/flow_exporter/final/flow_exporter.%
-	@mkdir -p $(@D) && cp $< $@
-
-$(ECO_TOP_FINAL)/flow_exporter.gds: $(ECO_TOP_FINAL)/flow_exporter.def $(ECO_SLICE_GDS) $(ECO_SLICE_LEF) flow/common/gds_merge.py
-	$(call gds_merge,$(ECO_SLICE_LEF),$< --block $(ECO_SLICE_GDS),flow_exporter,$@)
-
-.PHONY: eco
-eco: eco-route-export_slice eco-views-export_slice $(ECO_SLICE_GDS) synth-eco \
-	$(foreach suffix,def v spef,$(ECO_TOP_FINAL)/flow_exporter.$(suffix)) $(ECO_TOP_FINAL)/flow_exporter.gds eco-views-flow_exporter
-
 # Whole sign-off of both levels, slice first, and the project's own checks
 # on the final layouts
 .PHONY: signoff own-checks
@@ -341,77 +291,8 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
 	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad
 
-# The release 1.1 layout that make builds is byte for byte the release's,
-# whose hashes come from a clean build of its commit. The bad case offers
-# the changed slice's GDS in its place.
-RELEASE_1_1_FILES := build/export_slice/final/export_slice.gds build/flow_exporter/final/flow_exporter.gds \
-	build/export_slice/final/export_slice.def build/flow_exporter/final/flow_exporter.def
-.PHONY: release-1-1-check release-1-1-check-bad
-release-1-1-check: $(RELEASE_1_1_FILES)
-	grep -v '^#' eco/release_1_1.sha256 | (cd build && sha256sum --check --strict)
-
-release-1-1-check-bad: $(RELEASE_1_1_FILES) $(ECO_SLICE_GDS)
-	if grep -v '^#' eco/release_1_1.sha256 | sed 's# export_slice/final/# eco/export_slice/final/#' \
-		| (cd build && sha256sum --check --strict); then echo "release check passed the changed slice's GDS"; exit 1; fi
-	echo "release check rejects the changed slice's GDS as expected"
-
-# The project's own checks of the release 1.2 ECO: cell report of the
-# changed slice (the top's netlist is the released one), equivalence with
-# the patched RTL, scan shift through the changed chain and flat timing with
-# the changed slice, each with its bad case
-.PHONY: eco-checks cells-eco-final
-cells-eco-final: build/eco/export_slice/final/export_slice.v
-	tclsh scripts/cell_report.tcl -out build/eco/export_slice/final/cells.txt $<
-
-# The top's layout of release 1.2 is release 1.1's byte for byte. The bad
-# case offers the changed slice's DEF.
-.PHONY: eco-top-layout eco-top-layout-bad
-eco-top-layout: $(ECO_TOP_FINAL)/flow_exporter.def
-	grep ' flow_exporter/final/flow_exporter.def$$' eco/release_1_1.sha256 | sed 's#  #  eco/#' \
-		| (cd build && sha256sum --check --strict)
-
-eco-top-layout-bad: build/eco/export_slice/final/export_slice.def
-	if grep ' flow_exporter/final/flow_exporter.def$$' eco/release_1_1.sha256 \
-		| sed 's#  .*#  eco/export_slice/final/export_slice.def#' | (cd build && sha256sum --check --strict); then \
-		echo "top layout check passed another DEF"; exit 1; fi
-	echo "top layout check rejects another DEF as expected"
-
-eco-checks: eco-top-layout eco-top-layout-bad release-1-1-check release-1-1-check-bad cells-eco-final eco-equiv eco-equiv-bad eco-scan-shift eco-scan-shift-bad \
-	eco-flat-timing
-
-# Hand-off views of release 1.2: the changed slice, and the top's released
-# layout with the changed slice's GDS and views
-.PHONY: handoff-eco
-handoff-eco: eco
-	rm -rf build/handoff/eco && mkdir -p build/handoff/eco/export_slice build/handoff/eco/flow_exporter
-	cp build/eco/export_slice/final/export_slice.gds build/eco/export_slice/final/export_slice.def \
-		build/eco/export_slice/final/export_slice.v build/eco/export_slice/views/export_slice.lef \
-		build/eco/export_slice/views/export_slice.func.sdc build/eco/export_slice/views/export_slice.shift.sdc \
-		build/handoff/eco/export_slice/
-	cp $(ECO_TOP_FINAL)/flow_exporter.gds $(ECO_TOP_FINAL)/flow_exporter.def $(ECO_TOP_FINAL)/flow_exporter.v \
-		build/eco/flow_exporter/views/flow_exporter.lef build/eco/flow_exporter/views/flow_exporter.func.sdc \
-		build/eco/flow_exporter/views/flow_exporter.shift.sdc build/handoff/eco/flow_exporter/
-	$(foreach corner,$(CORNERS_ALL),cp build/eco/export_slice/views/export_slice_$(corner).lib build/handoff/eco/export_slice/ && \
-		cp build/eco/export_slice/final/export_slice.spef build/handoff/eco/export_slice/export_slice_$(corner).spef && \
-		cp build/eco/flow_exporter/views/flow_exporter_$(corner).lib build/handoff/eco/flow_exporter/ && \
-		cp $(ECO_TOP_FINAL)/flow_exporter.spef build/handoff/eco/flow_exporter/flow_exporter_$(corner).spef &&) true
-	tclsh scripts/cell_report.tcl -out build/handoff/eco/export_slice/cells_synthesized.txt build/eco/export_slice/synth/export_slice.v > /dev/null
-	tclsh scripts/cell_report.tcl -out build/handoff/eco/export_slice/cells_final.txt build/eco/export_slice/final/export_slice.v > /dev/null
-	tclsh scripts/cell_report.tcl -out build/handoff/eco/flow_exporter/cells_final.txt $(ECO_TOP_FINAL)/flow_exporter.v > /dev/null
-	grep -H -E '^(unapproved instances|SLVT share)' build/handoff/eco/*/cells_*.txt
-
-# The release 1.2 ECO alone: the release 1.1 build, the ECO, its own checks
-# and the sign-off of each level's ECO configuration, slice first
-.PHONY: signoff-eco
-signoff-eco: eco eco-checks
-	signoff run signoff/export_slice_eco.toml $(SIGNOFF_OPTIONS)
-	signoff run signoff/flow_exporter_eco.toml $(SIGNOFF_OPTIONS)
-
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run. The release
-# 1.1 levels go first, then the release 1.2 ECO of each.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OPTIONS ?=
-signoff: all own-checks eco eco-checks
+signoff: all own-checks
 	signoff run signoff/export_slice.toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/flow_exporter.toml $(SIGNOFF_OPTIONS)
-	signoff run signoff/export_slice_eco.toml $(SIGNOFF_OPTIONS)
-	signoff run signoff/flow_exporter_eco.toml $(SIGNOFF_OPTIONS)
