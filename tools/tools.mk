@@ -52,17 +52,3 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
 
 .PHONY: synth
 synth: $(foreach level,$(SYNTH_LEVELS),synth-$(level))
-
-# The slice's patched RTL of the release 1.2 ECO, synthesized as the release's
-# slice. Its netlist is what the ECO netlist is proved equal to.
-ECO_SYNTH := build/eco/export_slice/synth
-$(ECO_SYNTH)/export_slice.v: build/eco/src/patched.txt $(STAMP_synth_export_slice) build/celllist/dont_use.txt
-	mkdir -p $(ECO_SYNTH)
-	$(GATESYN) tools/synth.tcl -top export_slice -source build/eco/src/rtl/export_slice.v -libdir build/eco/src/rtl \
-		-sdc $(SYNTH_SDC_export_slice) -sdc_dir $(SYNTH_SDC_DIR) -dont_use $(SYNTH_DONT_USE) \
-		-threads $(SYNTH_THREADS) -stages $(ECO_SYNTH)/stages -out $@ > $(ECO_SYNTH)/synth.log 2>&1 \
-		|| { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]|synth.tcl:' $(ECO_SYNTH)/synth.log
-
-.PHONY: synth-eco
-synth-eco: $(ECO_SYNTH)/export_slice.v
