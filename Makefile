@@ -296,3 +296,62 @@ SIGNOFF_OPTIONS ?=
 signoff: all own-checks
 	signoff run signoff/export_slice.toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/flow_exporter.toml $(SIGNOFF_OPTIONS)
+	$(MAKE) power-breakdown power-breakdown-bad
+
+# Power of each level by group, unit and clock gate, from its sign-off run
+POWER_RUN_export_slice ?= build/signoff/export_slice
+POWER_RUN_flow_exporter ?= build/signoff/flow_exporter
+POWER_OPTIONS_flow_exporter = --slice $(POWER_RUN_export_slice)
+define power_rules
+.PHONY: power-breakdown-$(1)
+power-breakdown-$(1):
+	@mkdir -p build/$(1)/power
+	python3 scripts/power_breakdown.py $$(POWER_RUN_$(1)) --level $(1) $$(POWER_OPTIONS_$(1)) \
+		--out build/$(1)/power/breakdown.rst
+endef
+$(foreach level,$(LEVELS),$(eval $(call power_rules,$(level))))
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: $(foreach level,$(LEVELS),power-breakdown-$(level))
+
+# The breakdown must refuse a run whose total power is 0.05 mW off the sum of
+# its instances and memory estimates.
+POWER_BAD := build/cases/power_changed
+power-breakdown-bad:
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	for path in $(abspath $(POWER_RUN_export_slice))/*; do \
+		[ "$${path##*/}" = report.json ] || ln -s "$$path" $(POWER_BAD)/; done
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] += 0.05; \
+		json.dump(report, open(sys.argv[2], "w"))' $(POWER_RUN_export_slice)/report.json $(POWER_BAD)/report.json
+	if python3 scripts/power_breakdown.py $(POWER_BAD) --level export_slice --out $(POWER_BAD)/breakdown.rst \
+		> $(POWER_BAD)/stdout.txt; then echo "power breakdown passed a changed total"; exit 1; fi
+	grep -q 'the groups sum to' $(POWER_BAD)/stdout.txt
+	echo "power breakdown refuses a changed total as expected"
+
+# Past releases, each built from its own commit in a new folder
+RELEASE_DIR ?= build/releases
+RELEASE_JOBS ?= 2
+
+.PHONY: release-1.1 release-1.2 release-check-bad
+release-1.1:
+	scripts/build_release.sh 267a904 $(RELEASE_DIR)/1.1 --check releases/release_1_1.sha256 -j $(RELEASE_JOBS) all
+
+# Release 1.2's eco target leaves release 1.1's slice GDS and DEF and top GDS
+# unbuilt, so all runs too and both releases are checked in one build.
+release-1.2:
+	scripts/build_release.sh 1a8936c $(RELEASE_DIR)/1.2 --check releases/release_1_2.sha256 \
+		--check releases/release_1_1.sha256 -j $(RELEASE_JOBS) eco all
+
+# A changed hash must fail on a finished release 1.2 build, and for that
+# reason alone rather than a file that can't be read.
+BAD_HASHES := $(abspath $(RELEASE_DIR))/release_1_2_bad
+release-check-bad:
+	sed '0,/^[0-9a-f]\{64\}/s//e3b0c44298fc1c149afbf4c8996fb92427ae41e4649b934ca495991b7852b855/' \
+		releases/release_1_2.sha256 > $(BAD_HASHES).sha256
+	if (cd $(RELEASE_DIR)/1.2/build && sha256sum --check --strict $(BAD_HASHES).sha256) > $(BAD_HASHES).log 2>&1; then \
+		echo "release check passed a changed hash"; exit 1; fi
+	cat $(BAD_HASHES).log
+	grep -q '^eco/export_slice/final/export_slice.gds: FAILED$$' $(BAD_HASHES).log
+	grep -q 'WARNING: 1 computed checksum did NOT match' $(BAD_HASHES).log
+	! grep -q 'FAILED open or read' $(BAD_HASHES).log
+	echo "release check rejects a changed hash as expected"
