@@ -312,7 +312,16 @@ Macro                        Per slice Total Size (um)     Use
 ============================ ========= ===== ============= ===============================
 
 Each macro sits behind a wrapper (``sram_32x46``, ``sram_256x128``,
-``regfile_64x64``). The simulation models of the three macros are the
+``regfile_64x64``). From release 1.3 the wrapper also gates the macro's
+clock, so that the clock runs only in the cycles that read or write: the
+SRAMs' clock by the chip enable, the register file's write and read clocks
+by the write and read enables. ``scan_en`` holds the gates open, so in scan
+shift the memories are clocked in every cycle, as before, and take random
+reads and writes. Both resets must follow a scan session. The macros'
+Liberty charges 1.345 pJ on every rising and every falling clock edge,
+enabled or not, which was 27.2 mW of the slice's 45.5 mW on the sign-off
+workload (R32). An assertion in each wrapper checks that the macro's clock
+rises only in a cycle with the enable or ``scan_en`` high. The simulation models of the three macros are the
 project's own, because the kit's register file model has the wrong ports and
 the kit's RAM models merge a write into the old word. The macros' Liberty is
 a single typical view, so timing through them carries a 10% derate and is an
@@ -427,10 +436,13 @@ failing test, and is listed here with that reason.
   netlists are the same.
 * Inactivity timeout in ticks of 1,024 cycles (release 1.2). Reason: the
   longest timeout in cycles, 65.5 us at 1.0 GHz, is far below what an
-  exporter needs for idle flows; in ticks it reaches about 67 ms. The
-  released RTL stays as it is. The change is a patch in ``eco/``, applied to
-  a copy, and is built as an ECO on the released layout (see Release 1.2
-  ECO).
+  exporter needs for idle flows; in ticks it reaches about 67 ms. Release
+  1.2 built it as an ECO on the layout of release 1.1 (see Release 1.2
+  ECO). From release 1.3 it is in the RTL and is synthesized with the rest.
+* Memory clock gates (release 1.3). Reason: the power report of R32, in
+  which the memories' ungated clock pins drew 27.2 mW of the slice's
+  45.5 mW. Only the clocks of the macros change, and the bench's port
+  traces are the same (see the design review, G1 to G12).
 
 Power
 -----
@@ -457,6 +469,57 @@ stacks down to the slices' M6 pins and the band's M6 straps. Macro power for the
 estimate: 3 mW for each 256x128, 1.5 mW for each 64x64 and 0.5 mW for each
 32x46.
 
+Power recovery
+--------------
+
+Release 1.3 lowers the power of release 1.2's function without changing a
+port cycle. The baseline is release 1.2's RTL built with release 1.2's flow
+settings (R32). There the slice draws 45.5 mW on the sign-off workload, of
+which the memories take 40.7 mW: 12.5 mW of the specification's fixed
+estimates, which stay as given, and 28.2 mW from their Liberty. Almost all
+of the Liberty part is the clock pins, which the Liberty charges on every
+edge, enabled or not. The top draws 15.3 mW of its own besides the eight
+slices.
+
+Causes in the slice, ranked, with the planned fix and its expected saving:
+
+=================================  =======  =========================================  ==========
+Cause (R32)                        mW       Fix                                        Saving mW
+=================================  =======  =========================================  ==========
+Memory clock pins, ungated         27.24    a clock gate in each memory wrapper,        25.18
+                                            enabled by the memory's enable
+Flop clock pins                    1.85     none in this release; 1,193 flops have      (0.4)
+                                            no gate, 345 of them in the drain
+Clock-tree buffers                 1.46     none; follows the tree                     (0.2)
+Registers, logic, repair buffers   1.45     none                                       n/a
+Hold buffers                       0.03     fewer, as a side effect of the new clock   n/a
+                                            points (below)
+Memory fixed estimates             12.50    none; the specification's                  0
+=================================  =======  =========================================  ==========
+
+The saving of the memory gates is each clock pin's power times the share of
+cycles without its enable on the workload: 9.8% for the message buffer's
+pair, 15.3% for the template SRAM, 5.2% and 6.7% for the register files'
+write and read ports. That is 25.2 mW less, less a few microwatts for the
+gates themselves, so the slice should come to about 20.4 mW and the top to
+about 15.3 + 8 x 20.4 = 178.5 mW. The sign-off goals are set from this
+estimate with about 8% of room for the workload's activity on a new layout:
+at most 22.0 mW in the slice and 193 mW at the top. They lie far inside the
+release's own bounds of 43.2 and 359.3 mW (5% under release 1.2).
+
+The gates need two changes in the flow. A gate stands in front of each
+macro's clock pin, so the gate, not the macro, goes onto the register tree
+at a set depth, and it is sized up to ``ICGx5`` there, because the
+wrapper's ``ICGx2`` took 110 ps into the macro's pin. The gate's own delay
+moved the memories' clock from about 100 ps ahead of their registers to
+level with them, and their inputs then took 730 hold buffers at the tree
+stage; one buffer below the root instead of two, they took 293 (release
+1.2's build: 394). Routing also left 41 scan inputs up to 5 ps under the
+hold margin. A post-route step gives each such input one buffer of its
+own, where the flow's general hold repair had bought 780 buffers for them.
+The cell count and the cell area must not rise above release 1.2's, and
+the worst slack must stay at least +20 ps for setup and +10 ps for hold.
+
 Scan and clock gating
 ---------------------
 
@@ -470,24 +533,29 @@ so each chain inverts once per flop.
 ============== ============ =================== ==========================
 Level          Chains       Flops a chain        Ports
 ============== ============ =================== ==========================
-export_slice   8 clk_core   1,045 or 1,046 (a)  scan_in/out 0 to 7
+export_slice   8 clk_core   1,047 or 1,048 (a)  scan_in/out 0 to 7
 export_slice   1 clk_inj    329                  scan_in/out 8
 flow_exporter  4 clk_core   1,697 or 1,698       scan_in/out 72 to 75
 flow_exporter  2 clk_inj    2,178 or 2,179       scan_in/out 76 and 77
 ============== ============ =================== ==========================
 
-(a) From release 1.2 the chain that takes the tick counter has ten flops
-more.
+(a) From release 1.3, whose RTL holds the tick counter. Release 1.1 had
+1,045 or 1,046, and release 1.2 added the counter's ten flops to chain 4
+alone.
 
 The slices' chains go straight from the top's scan ports to the slices'
 ports, so the top has 78 chains in all. Clock gates are ICG cells behind the
 ``clock_gate`` wrapper, with ``scan_en`` on their test enable. They gate the
 pipeline stages, the FIFO and skid entries, the residue and closing-residue
-words, the merge selects, the header and snapshot registers and the output
-words.
+words, the merge selects, the header and snapshot registers, the output
+words and, from release 1.3, each memory's clock.
 
 Release 1.2 ECO
 ---------------
+
+This section describes how release 1.2 was built. Its ECO stage and
+patches stay in its commit, which ``make release-1.2`` rebuilds; from
+release 1.3 the tick timeout is in the RTL.
 
 The tick timeout of release 1.2 is built as a functional ECO on the routed
 slice of release 1.1, so that the slice keeps its ports, pins, outline and

@@ -57,3 +57,5 @@ R29,267a904,flow_exporter,whole sign-off and release,+115.3,,+14.0,,0,175862 (di
 R30,9ae645f,export_slice,release 1.2 ECO and whole sign-off,+54.1,,+10.4,,0,16354 (die),43 cells added (tick counter and two clock gates) 0 moved 77 nets rerouted; ECO netlist equivalent to the patched RTL; 28 checks passed and mutants and record failed on configuration faults since mended
 R31,1a8936c,export_slice,release 1.2 ECO: whole sign-off and release,+54.1,,+10.4,,0,16354 (die),release 1.2 from a clean checkout: SIGNOFF PASS (28 passed); --release SIGNOFF PASS (30 passed); 43 cells added 0 moved 77 nets rerouted; drop 0.424% / 0.403%
 R31,1a8936c,flow_exporter,release 1.2 ECO: whole sign-off and release,+115.3,,+14.0,,0,175862 (die),release 1.2 from a clean checkout: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (31 passed); layout is release 1.1's; drop 1.71% / 1.70%
+R32,63713a9,export_slice,whole sign-off (release 1.2 RTL in the sources),+63.0,,+10.1,,0,16354 (die),baseline of release 1.3: SIGNOFF PASS (28 passed) with --record after a first run that failed only the record; 45.49 mW; 34665 placed cells; 5826.6 um2
+R32,63713a9,flow_exporter,whole sign-off (release 1.2 RTL in the sources),+106.9,,+10.0,,0,175862 (die),baseline of release 1.3: SIGNOFF PASS (29 passed) with --record; 379.27 mW; 49844 placed cells; 7845.0 um2

@@ -74,3 +74,27 @@ reason = "Gray-coded pointers, which move one bit at a time, and the clear hands
 scheme = "qualified"
 from = ["u_queue.g_descriptor[*].words", "u_queue.g_descriptor[*].empty"]
 reason = "descriptor FIFO entries, written a core cycle before the Gray descriptor pointer that makes them visible, and read only behind that pointer's synchronized copy"
+
+# Release 1.3: power, cells and slack against release 1.2. Power is the
+# estimate of the plan's section "Power recovery" with 8% of room; the
+# cells are the placed count of release 1.2's RTL built with its flow (R32)
+# and the cell area is release 1.2's (R31).
+[[goal]]
+figure = "power_mw"
+max = 22.0
+
+[[goal]]
+figure = "placed_cells"
+max = 34665
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5880.3
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

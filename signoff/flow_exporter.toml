@@ -84,3 +84,27 @@ modes = ["func"]
 from = ["scan_in"]
 to = ["u_slice_*.scan_in"]
 reason = "scan inputs move only in shift mode; in functional mode scan_en holds every scan flop on its D input, so nothing reads them"
+
+# Release 1.3: power, cells and slack against release 1.2. Power is the
+# estimate of the plan's section "Power recovery" with 8% of room; the
+# cells are the placed count of release 1.2's RTL built with its flow (R32)
+# and the cell area is release 1.2's (R31).
+[[goal]]
+figure = "power_mw"
+max = 193.0
+
+[[goal]]
+figure = "placed_cells"
+max = 49844
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7778.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
