@@ -6,7 +6,9 @@ cases through it. The first round (R1 to R13) came before any design work,
 the second (S1 to S5) after the first plan was written. The change of
 release 1.2, the inactivity timeout in ticks, was reviewed against the
 interface specification and the RTL patch alone (E1 to E8, below the
-table's earlier rows). Each row gives the
+table's earlier rows). The memory clock gates of release 1.3 were reviewed
+against the plan, the interface specification and the RTL change alone
+(G1 to G12, at the end of the table). Each row gives the
 failing case, its severity, what was changed and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument; the bench is
 ``tb/flow_exporter_tb.sv``.
@@ -236,8 +238,9 @@ it. Bench runs are named by their ``+test=`` argument; the bench is
      - document
      - RTL freeze entry, a note on the chain that takes the ten counter
        flops, the timer in ``collector_state``, and a section on the ECO.
-     - ``make eco-scan-shift``: chain 4 of the changed slice with 1,056
-       flops
+     - ``make eco-scan-shift`` in release 1.2: chain 4 of the changed
+       slice with 1,056 flops. From release 1.3 ``make
+       scan-shift-export_slice``, with the counter stitched by location
 
    * - E9
      - Found by a probe of the bench for E4, in cycles of the run. Slice 3
@@ -253,7 +256,120 @@ it. Bench runs are named by their ``+test=`` argument; the bench is
        with the cycle in which they count.
      - ``timer_flush``
 
-The review found no fault in the RTL change. It worked these cases edge by
+   * - G1
+     - A gate closed in a cycle in which its memory must act: an enable
+       that settles late (the template SRAM's ``read_enable``, which is the
+       issue logic's deepest cone), an enable built from registers of the
+       other clock, an enable that depends on a memory's output. Each gate
+       takes the same net that the macro samples, and its latch holds the
+       value from just before the rising edge, so it passes exactly the
+       edges on which the macro acts. No enable crosses a clock except
+       through synchronizers, and none depends on a memory output within
+       a cycle.
+     - none
+     - None. The enable is now checked at the gate's latch, at the early
+       clock of the memory, instead of at the macro's pin (G6).
+     - the 12 bench runs; sign-off's clock-gating checks at every gate's
+       enable in both modes (R33)
+   * - G2
+     - A read skipped while its data is used a cycle later. Every consumer
+       takes read data only in the cycle after its own read (template
+       slots in cycle 5 follow the read, the drain loads only after an
+       accepted read, the queue's output word loads on ``read_valid``), and
+       the models hold their output without a clock.
+     - none
+     - None.
+     - ``read_data_only_after_accept`` in the drain; the 12 bench runs
+   * - G3
+     - Scan shift and capture. In shift ``scan_en`` holds all 11 gates of a
+       slice open, so the memories take random reads and writes in every
+       shift cycle, as before the change. In capture the gates act on their
+       enables. A broken ``scan_en`` connection on a memory gate is seen
+       neither by the scan shift test (the memories are outside the chains)
+       nor by the equivalence runs that hold scan off.
+     - document
+     - The plan says that both resets must follow a scan session.
+     - not tested: the bench never raises ``scan_en``. The synthesized
+       netlist's equivalence run, which leaves ``scan_en`` free, compares
+       the gates' test enables
+   * - G4
+     - A reset in mid-traffic, a write in the first reset cycle and X on the
+       enables at power-on. A write in the first reset cycle still gets its
+       edge, as before. From the second reset cycle every enable is low. At
+       power-on the gated clocks pulse to X until reset, and the models
+       take an edge with an unknown enable as no access, as they did with a
+       clean clock.
+     - none
+     - None.
+     - ``core_reset``, ``inject_reset``; sign-off's gate-level runs from
+       random starts
+   * - G5
+     - A write and a read of one register-file address around the crossing.
+       The pointer protocol keeps them over a nanosecond apart, and each
+       gate adds tens of picoseconds to its own port only.
+     - none
+     - None.
+     - ``crossings`` (the queue's qualified entries); the 12 bench runs
+   * - G6
+     - The gate's enable is checked at the gate's clock, which stands at the
+       memory's early clock point, and the gate's own delay comes on top of
+       the memory's clock path.
+     - timing
+     - The gates hang one buffer below the tree's root and take a gate of
+       the tree's drive (``ICGx5``), so that the memories keep an early
+       clock and the enables keep their time (``flow/common/cts.tcl``).
+     - sign-off's slack, gating checks included, in both modes (R33)
+   * - G7
+     - With the gate's delay on top, two buffers below the root, the
+       memories' clock came at the registers' latency, and their inputs
+       needed 730 hold buffers at the tree stage. The wrapper's ``ICGx2``
+       took 110 ps into the macro's pin, with a 230 ps slew.
+     - timing
+     - As G6: 293 hold buffers at the tree stage, about 170 ps of memory
+       clock against 190 to 260 ps at the registers.
+     - the tree stage's report; the hold buffer counts in R33
+   * - G8
+     - A late enable at a latch-based gate can cut the macro's clock pulse
+       short, which the macros' Liberty (no minimum pulse width) would not
+       show.
+     - timing
+     - Covered by meeting G6 with margin.
+     - sign-off's gating checks (R33)
+   * - G9
+     - RTL against gate-level simulation: the RTL already instantiates the
+       kit's gate through ``clock_gate``, and no probe of the bench names a
+       memory instance.
+     - none
+     - None.
+     - sign-off's gate-level runs
+   * - G10
+     - The equivalence runs compare each netlist with the RTL of its own
+       commit, so they show that synthesis and layout kept the gates, not
+       that the ports are unchanged.
+     - document
+     - The port-neutral argument rests on the macros acting only on an
+       enabled edge, which the bench's runs exercise.
+     - the 12 bench runs. A sequential comparison of the old RTL with the
+       new was not run
+   * - G11
+     - A mutant that widens a gate's enable (tied to 1) changes power only,
+       so no port test can see it; a mutant that narrows one fails every
+       bench run.
+     - serious (test)
+     - An assertion in each wrapper that the macro's clock rises only in a
+       cycle with its enable or ``scan_en`` high.
+     - the template gate's enable tied to 1 fails the ``workload`` run on
+       ``clock_only_when_enabled``. A mutant that ties ``scan_en`` low on
+       the gates stays unseen (G3)
+   * - G12
+     - The plan had no RTL freeze entry for the change and did not name the
+       memory clocks among the gated ones.
+     - document
+     - RTL freeze entry with its reason from R32, and the Memories and Scan
+       and clock gating sections.
+     - none needed
+
+The review of release 1.2 found no fault in the RTL change. It worked these cases edge by
 edge and found the document's windows right for them: restarts one edge
 before, on and one edge after a tick (1,043, 1,044 and 1,045, and 1,042 and
 1,043 with a set header, for timeouts of 1 and 2 ticks); a timeout of 1
@@ -262,3 +378,13 @@ timer waiting for the other half, with a record during the wait restarting
 it; and a core reset in mid-count, after which the ticks start again from
 the new reset's edge 26 and no timer closes until the header is committed
 again.
+
+The review of the memory clock gates found no fault in the RTL change
+either. In scratch runs that are not kept in the project, it compared the
+old and new wrappers side by side for 2,000 cycles with random enables, X
+at power-on and ``scan_en`` high for 100 cycles (no output or array
+differed), and it ran the 12 bench runs on the old and the new RTL with
+every port traced at every edge: the traces were the same byte for byte.
+Of seven mutants of the gate enables, the four that narrow an enable failed
+every run and the three that widen one passed every run, which led to the
+wrappers' assertions (G11).

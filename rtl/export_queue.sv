@@ -186,6 +186,7 @@ module export_queue (
                 .write_enable  (write_fire),
                 .write_address (write_pointer[5:0]),
                 .write_data    (queue_write_data[m*64 +: 64]),
+                .test_enable   (scan_en),
                 .read_clk      (clk_inj),
                 .read_enable   (read_fire),
                 .read_address  (read_pointer[5:0]),

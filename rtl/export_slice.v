@@ -130,6 +130,7 @@ module export_slice #(
     template_table u_templates (
         .clk             (clk_core),
         .reset           (reset_core),
+        .scan_en         (scan_en),
         .read_enable     (template_read_enable),
         .address         (template_address),
         .write_enable    (template_write_enable),
@@ -338,6 +339,7 @@ module export_slice #(
     ) u_buffer (
         .clk             (clk_core),
         .reset           (reset_core),
+        .scan_en         (scan_en),
         .write_valid     (write_valid_s9),
         .write_address   (write_address_s9),
         .write_data      (write_data_s9),

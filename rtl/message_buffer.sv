@@ -8,6 +8,7 @@ module message_buffer #(
 ) (
     input  wire                    clk,
     input  wire                    reset,
+    input  wire                    scan_en,
 
     // append write, cycle 9
     input  wire                    write_valid,
@@ -66,6 +67,7 @@ module message_buffer #(
 
             sram_256x128 u_west (
                 .clk          (clk),
+                .test_enable  (scan_en),
                 .chip_enable  (access && selected),
                 .write_enable (write_valid),
                 .address      (address[7:0]),
@@ -75,6 +77,7 @@ module message_buffer #(
 
             sram_256x128 u_east (
                 .clk          (clk),
+                .test_enable  (scan_en),
                 .chip_enable  (access && selected),
                 .write_enable (write_valid),
                 .address      (address[7:0]),

@@ -6,6 +6,7 @@
 module template_table (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
 
     // cycle 4 access
     input  wire        read_enable,
@@ -47,6 +48,7 @@ module template_table (
 
     sram_32x46 u_memory (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (read_enable || write_enable),
         .write_enable (write_enable),
         .address      (address),

@@ -98,3 +98,9 @@ min = 0.020
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# A memory's clock gate held open changes power only; the wrappers'
+# assertions must show it in the bench.
+[[fault]]
+patch = "tests/faults/memory_gate_open.patch"
+fails = "bench"
