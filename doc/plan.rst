@@ -515,10 +515,22 @@ moved the memories' clock from about 100 ps ahead of their registers to
 level with them, and their inputs then took 730 hold buffers at the tree
 stage; one buffer below the root instead of two, they took 293 (release
 1.2's build: 394). Routing also left 41 scan inputs up to 5 ps under the
-hold margin. A post-route step gives each such input one buffer of its
-own, where the flow's general hold repair had bought 780 buffers for them.
+hold margin. A post-route step gives each endpoint under 13 ps one buffer
+of its own, where the flow's general hold repair had bought 780 buffers
+for those 41.
+
 The cell count and the cell area must not rise above release 1.2's, and
 the worst slack must stay at least +20 ps for setup and +10 ps for hold.
+The top, built again against the new slice, came out 77 cells and 1 um2
+over them, with 5,607 hold buffers, most of them on the record inputs
+(R17). Its ingress entry gates now take their clock two buffer levels
+above their leaf instead of one, so the record registers capture earlier
+and need less delay from their inputs; the record paths keep over 200 ps
+of setup slack. The same post-route step buffers the few endpoints that
+routing leaves under 13 ps of hold. A long net from a repair buffer to an
+inverter also read 346 ps of slew at sign-off, over the 320 ps limit,
+because the post-route widening looked only at the slices' inputs. It now
+takes every cell input on a net longer than 100 um as well.
 
 Scan and clock gating
 ---------------------

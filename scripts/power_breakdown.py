@@ -19,7 +19,7 @@ SYNTHESIZED = re.compile(r"^_\d+_$")
 ECO = re.compile(r"^eco_")
 FLOW_PATTERNS = [
     ("clock_tree", "clkbuf_*, clkmem_*", re.compile(r"^clk(buf|mem)_")),
-    ("hold", "hold*, hold_scan*", re.compile(r"^hold(_scan)?\d+$")),
+    ("hold", "hold*, hold_endpoint*", re.compile(r"^hold(_endpoint)?\d+$")),
     ("repair", "rebuffer*, split*, load_slew*", re.compile(r"^(rebuffer|split|load_slew)\d+$")),
     ("port", "input*, output*", re.compile(r"^(input|output)\d+$")),
     ("scan_enable", "scan_en_tree_*", re.compile(r"^scan_en_tree_")),

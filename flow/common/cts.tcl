@@ -11,7 +11,8 @@ set_wire_rc -clock -layer $setting(clock_wire_layer)
 # Memory clock pins
 # They come off the clock nets here, so that the tree builder balances the
 # registers alone, and go onto the register tree at a set depth once it
-# stands.
+# stands. A memory clock behind its own clock gate moves with the gate, whose
+# clock pin goes onto the tree instead.
 set clock_nets [clock_port_nets]
 set memory_clocks {}
 foreach inst [$block getInsts] {
@@ -20,7 +21,15 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm CLK]
+            set net [$iterm getNet]
+        }
+        if {[dict exists $clock_nets [$net getName]]} {
             lappend memory_clocks [list $iterm [dict get $clock_nets [$net getName]]]
             $iterm disconnect
         }
@@ -33,25 +42,34 @@ set tree_options [list -buf_list $setting(clock_buffers) -root_buf $setting(cloc
 pnr_hook cts
 clock_tree_synthesis {*}$tree_options
 
+# A memory's own clock gate drives the macro's clock pin, which loads it with
+# some 25 fF. The wrapper's small gate took 110 ps and a 230 ps slew there.
 foreach entry $memory_clocks {
     lassign $entry iterm clock
     hang_on_tree $iterm $clock $setting(clock_memory_buffer) $setting(clock_memory_depth)
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $setting(clock_memory_gate)]
+    }
 }
 
 # Early clock gates, at levels that name them
 # Each gate takes its clock from the tree net that feeds its own leaf
-# buffer, one buffer level higher.
+# buffer, clock_early_levels buffer levels higher.
 if {[info exists setting(clock_early_gates)]} {
     foreach inst [$block getInsts] {
         if {![string match $setting(clock_early_gates) [$inst getName]]} {
             continue
         }
         set clock_pin [$inst findITerm CLK]
-        set leaf [[net_driver [$clock_pin getNet]] getInst]
-        if {![regexp {^BUF} [[$leaf getMaster] getName]]} {
-            error "[$inst getName] is not fed by a tree buffer"
+        set feed [$clock_pin getNet]
+        for {set step 0} {$step < $setting(clock_early_levels)} {incr step} {
+            set driver [net_driver $feed]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                error "[$inst getName] has no tree buffer $step levels above it"
+            }
+            set feed [[[$driver getInst] findITerm A] getNet]
         }
-        set feed [[$leaf findITerm A] getNet]
         puts "early gate: [$inst getName] from [[$clock_pin getNet] getName] to [$feed getName]"
         $clock_pin disconnect
         $clock_pin connect $feed

@@ -22,20 +22,26 @@ proc extract_eco {} {
     leave_scan_enable_free
 }
 
-# Slew at every hardened block's input pin, on parasitics extracted now
-proc block_input_slews {} {
+# Slew at every hardened block's input pin, and at the cell inputs on nets
+# longer than eco_long_net (um), on parasitics extracted now
+proc slow_input_slews {} {
+    upvar #0 setting setting
     extract_eco
+    set block [ord::get_db_block]
+    set long [expr {$setting(eco_long_net) * [$block getDefUnits]}]
     set slews [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        set wire [$net getWire]
+        set long_net [expr {$wire ne "NULL" && [$wire getLength] > $long}]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || !($long_net || [[[$iterm getInst] getMaster] isBlock])} {
                 continue
             }
-            set name "[$inst getName]/[[$iterm getMTerm] getName]"
-            dict set slews $name [list [$iterm getNet] [get_property [get_pins $name] slew_max]]
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            dict set slews $name [list $net [get_property [get_pins $name] slew_max]]
         }
     }
     return $slews
@@ -52,9 +58,9 @@ proc reroute {nets} {
     route_detail
 }
 
-# Widening of slow block inputs, at levels that set eco_slew (ps)
-# A net into a hardened block's input that crosses another block can't be
-# buffered on the way. Where its slew exceeds eco_slew, it gets double width
+# Widening of slow inputs, at levels that set eco_slew (ps)
+# A net into a hardened block's input, or a long net between cells, that
+# crosses another block can't be buffered on the way. Where its slew exceeds eco_slew, it gets double width
 # and spacing on the block-crossing layer and is routed again; the rest of
 # the routing stays. Rerouting moves neighbours too, so each round extracts
 # again. A widened net that came out slower than before, because the wide
@@ -65,7 +71,7 @@ if {[info exists setting(eco_slew)]} {
     set widened [dict create]
     set reverted [dict create]
     for {set round 1} {1} {incr round} {
-        set slews [block_input_slews]
+        set slews [slow_input_slews]
         set over 0
         set changed {}
         dict for {name entry} $slews {
@@ -88,16 +94,91 @@ if {[info exists setting(eco_slew)]} {
                 puts "eco: round $round leaves $name at [format %.1f $slew] ps"
             }
         }
-        puts "eco: round $round: $over block inputs over $setting(eco_slew) ps, [llength $changed] nets changed"
+        puts "eco: round $round: $over inputs over $setting(eco_slew) ps, [llength $changed] nets changed"
         if {[llength $changed] == 0} {
             break
         }
         if {$round == $setting(eco_rounds)} {
-            error "block inputs still over $setting(eco_slew) ps after $round rounds"
+            error "inputs still over $setting(eco_slew) ps after $round rounds"
         }
         reroute $changed
     }
     puts "eco: [dict size $widened] nets widened, [dict size $reverted] reverted"
+}
+
+# Cells added since the masters were taken are placed with every other cell
+# locked, and the nets on their pins are routed again.
+proc place_and_route_changes {masters} {
+    set block [ord::get_db_block]
+    set changed_insts {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed_insts $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set changed_nets [dict create]
+    foreach inst $changed_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $changed_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_detail
+    puts "eco: [llength $changed_insts] cells and [dict size $changed_nets] nets changed"
+}
+
+proc instance_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Endpoint hold on the extracted wires, at levels that set
+# eco_endpoint_hold_margin
+# An endpoint pin whose hold falls under the margin (ps) gets one buffer of
+# its own in front of it. The general hold repair bought 780 buffers in the
+# slice for the 41 scan inputs under 13 ps there.
+if {[info exists setting(eco_endpoint_hold_margin)]} {
+    extract_eco
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $setting(eco_endpoint_hold_margin)] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {[llength [get_pins -quiet $name]] == 1} {
+            lappend endpoints $name
+        }
+    }
+    puts "eco: [llength $endpoints] endpoints under [format %.1f $setting(eco_endpoint_hold_margin)] ps of hold"
+    if {[llength $endpoints] > 0} {
+        set masters [instance_masters]
+        global_route -start_incremental
+        foreach pin $endpoints {
+            insert_buffer -buffer_cell $setting(eco_endpoint_hold_buffer) -load_pins [get_pins $pin] \
+                -buffer_name hold_endpoint -net_name hold_endpoint_net
+        }
+        place_and_route_changes $masters
+        extract_eco
+        puts "eco: worst hold [format %.1f [sta::worst_slack -min]] ps after endpoint repair"
+    }
 }
 
 # Hold repair on the extracted wires, at levels that set eco_hold_margin
@@ -108,44 +189,10 @@ if {[info exists setting(eco_hold_margin)]} {
     set hold_before [sta::worst_slack -min]
     puts "eco: worst hold [format %.1f $hold_before] ps before hold repair"
     if {$hold_before < $setting(eco_hold_margin)} {
-        set masters [dict create]
-        foreach inst [$block getInsts] {
-            dict set masters [$inst getName] [[$inst getMaster] getName]
-        }
+        set masters [instance_masters]
         global_route -start_incremental
         repair_timing -hold -hold_margin $setting(eco_hold_margin)
-        set changed_insts {}
-        set locked {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-                lappend changed_insts $inst
-            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        set changed_nets [dict create]
-        foreach inst $changed_insts {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                    dict set changed_nets [$net getName] $net
-                }
-            }
-        }
-        foreach net [dict values $changed_nets] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental
-        route_detail
-        puts "eco: hold repair changed [llength $changed_insts] cells and [dict size $changed_nets] nets"
+        place_and_route_changes $masters
         extract_eco
         puts "eco: worst hold [format %.1f [sta::worst_slack -min]] ps after hold repair"
     }

@@ -58,16 +58,24 @@ set slice(clock_cluster_diameter) 20
 set slice(clock_skew) 30
 set slice(memories_on_register_tree) $memory_masters
 set slice(clock_memory_buffer) BUFx4_ASAP7_75t_L
-# Memories hang on the tree two buffers below its root, about 100 ps ahead
-# of their registers. Their inputs need 50 ps of hold and come straight from
-# registers with most of a cycle to spare, and their reads take 218 ps, so
-# the early clock saves hold buffers and gives the reads time. At the depth
-# of the leaves they took some 1,500 hold buffers.
-set slice(clock_memory_depth) 2
+# Memories hang on the tree one buffer below its root, each through its own
+# clock gate, about 50 ps ahead of their registers. Their inputs need 50 ps
+# of hold and come straight from registers with most of a cycle to spare,
+# and their reads take 218 ps, so the early clock saves hold buffers and
+# gives the reads time. At the depth of the leaves they took some 1,500 hold
+# buffers, and two buffers below the root, where the gate's delay came on
+# top, 730 at the tree stage against 290 here.
+set slice(clock_memory_depth) 1
+set slice(clock_memory_gate) ICGx5_ASAP7_75t_L
 
 # Timing repair, ps
 set slice(setup_margin) 5
 set slice(hold_margin) 10
+# Post-route, each endpoint that falls under this hold (ps) on the extracted
+# wires gets a buffer. Scan inputs came out of routing up to 2 ps under the
+# margin of the earlier repairs, and only scan inputs.
+set slice(eco_endpoint_hold_margin) 13
+set slice(eco_endpoint_hold_buffer) BUFx2_ASAP7_75t_R
 
 # Global route
 # Capacity kept back per layer for the detailed router's vias and pin

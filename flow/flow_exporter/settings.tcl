@@ -75,9 +75,12 @@ set top(clock_skew) 30
 set top(memories_on_register_tree) {}
 # The record inputs need most of the top's hold buffers: their minimum input
 # delay is 0 and the derates on both clock paths take some 24 ps at FF. The
-# ingress entry gates are fed one buffer level higher, which puts the record
-# registers about 12 ps ahead of the mean arrival (the port skew allows 50).
+# ingress entry gates are fed two buffer levels higher, which puts the
+# record registers ahead of the mean arrival (the port skew allows 50 ps).
+# One level, about 12 ps, left 5,600 hold buffers at the top, and the
+# record paths kept 240 ps of setup slack.
 set top(clock_early_gates) {u_ingress_*.g_entry*.u_gate.u_icg}
+set top(clock_early_levels) 2
 
 # Port buffers
 # Left to choose, the port buffers came out as SLVT BUFx3, the fastest buffer
@@ -100,6 +103,9 @@ set top(slew_margin) 30
 # for at most this many rounds. The extraction is the sign-off's, within 1%
 # of its figures, so the threshold stays 10% under the views' 320 ps limit.
 set top(eco_slew) 288
+# Cell inputs count too on nets longer than this (um): a 230 um net from a
+# repair buffer to an inverter read 346 ps at sign-off, over the 320 ps limit.
+set top(eco_long_net) 100
 set top(eco_rounds) 4
 set top(eco_wide_layer) {M7 2}
 # Post-route hold repair only where a path falls under this (ps) on the
@@ -107,6 +113,11 @@ set top(eco_wide_layer) {M7 2}
 # it starts from (1,296 buffers for one shift path 0.01 ps under 12 ps), so
 # it stands as a guard, not as the means to the target.
 set top(eco_hold_margin) 5
+# Each endpoint that falls under this hold (ps) gets a buffer of its own
+# first. With the record registers two levels early, six endpoints came out
+# of routing under 13 ps, the worst a record input at 7.6 ps.
+set top(eco_endpoint_hold_margin) 13
+set top(eco_endpoint_hold_buffer) BUFx2_ASAP7_75t_R
 
 # Global route
 # Capacity kept back per layer for the detailed router's vias and pin
