@@ -3,12 +3,12 @@
 // Internal invariants behind the surviving mutants, sampled at falling edges
 
 // Drain reads of one slice. The buffer answers every read that it accepted in
-// the next cycle, and a read is pending only in that cycle, so a pending read
-// always has its data and an answer that nobody asked for finds no read
-// pending. Every buffer word that the drain loads, other than its own header
-// and closing residue words, was read for that word in the word phase in the
-// cycle before, so a read made outside the word phase is answered before it
-// could be loaded.
+// the next cycle and in no other cycle, also straight after a reset, and a
+// read is pending only in that cycle, so a pending read always has its data.
+// Every buffer word that the drain loads, other than its own header and
+// closing residue words, was read for that word in the word phase in the cycle
+// before, so a read made outside the word phase is answered before it could be
+// loaded.
 module drain_read_check #(
     parameter ADDRESS_BITS = 8
 ) (
@@ -48,11 +48,11 @@ module drain_read_check #(
 
     always @(negedge clk) begin
         if (armed && reset === 1'b0) begin
-            if (accepted_before) begin
-                checks++;
-                if (read_data_valid !== 1'b1)
-                    fail($sformatf("read of address %0h accepted, no answer in the next cycle", address_before));
-            end
+            checks++;
+            if (accepted_before && read_data_valid !== 1'b1)
+                fail($sformatf("read of address %0h accepted, no answer in the next cycle", address_before));
+            if (!accepted_before && read_data_valid !== 1'b0)
+                fail("answer without a read accepted in the cycle before");
             if (read_pending === 1'b1) begin
                 checks++;
                 if (!accepted_before || read_data_valid !== 1'b1)
@@ -69,6 +69,56 @@ module drain_read_check #(
         end
         accepted_before = reset === 1'b0 && read_request === 1'b1 && read_accept === 1'b1;
         for_word_before = words_active === 1'b1 && local_word === 1'b0;
+        address_before = read_address;
+    end
+
+endmodule
+
+
+// Buffer reads of one slice. The buffer's macros are clocked only in the
+// cycles that they are accessed, so every read that the drain makes must be
+// for the buffer word that it loads in the next cycle. Only a queue clear
+// that starts in that cycle may leave the word unused.
+module drain_read_used_check #(
+    parameter ADDRESS_BITS = 8
+) (
+    input  wire                    clk,
+    input  wire                    reset,
+    input  wire                    armed,
+    input  int                     slice,
+    input  wire                    read_request,
+    input  wire                    read_accept,
+    input  wire [ADDRESS_BITS-1:0] read_address,
+    input  wire                    load_buffer,
+    input  wire                    local_word,
+    input  wire                    queue_clearing,
+    output int                     checks,
+    output int                     failures
+);
+
+    logic                    accepted_before;
+    logic [ADDRESS_BITS-1:0] address_before;
+
+    initial begin
+        checks = 0;
+        failures = 0;
+        accepted_before = 1'b0;
+        address_before = '0;
+    end
+
+    always @(negedge clk) begin
+        if (armed && reset === 1'b0 && accepted_before) begin
+            checks++;
+            if (queue_clearing !== 1'b1 && (load_buffer !== 1'b1 || local_word !== 1'b0 || read_address !== address_before)) begin
+                failures++;
+                if (failures <= 10)
+                    $display("[%0t] INVARIANT FAIL drain_read_used slice %0d: buffer word %0h read, next cycle %s", $realtime, slice,
+                             address_before, load_buffer !== 1'b1 ? "loads no buffer word" :
+                             local_word !== 1'b0 ? "loads a header or residue word" :
+                             $sformatf("loads buffer word %0h", read_address));
+            end
+        end
+        accepted_before = reset === 1'b0 && read_request === 1'b1 && read_accept === 1'b1;
         address_before = read_address;
     end
 
@@ -132,7 +182,8 @@ endmodule
 
 // Set lengths of one slice. The drain derives a message only after a close of
 // its collector since the last core reset and the set-length load in the cycle
-// after that close, so lengths loaded at any other time are never used.
+// after that close. The set lengths are clocked through their own gate, so
+// they load in that cycle only, never under reset or straight after it.
 module drain_lengths_check #(
     parameter COLLECTORS = 2
 ) (
@@ -151,30 +202,42 @@ module drain_lengths_check #(
 
     logic [COLLECTORS-1:0] closed;
     logic [COLLECTORS-1:0] loaded;
+    logic [COLLECTORS-1:0] close_before;
 
     initial begin
         checks = 0;
         failures = 0;
         closed = '0;
         loaded = '0;
+        close_before = '0;
     end
+
+    function automatic void fail(int collector_index, string text);
+        failures++;
+        if (failures <= 10)
+            $display("[%0t] INVARIANT FAIL drain_lengths_loaded slice %0d collector %0d: %s", $realtime, slice, collector_index, text);
+    endfunction
 
     always @(negedge clk) begin
         if (reset !== 1'b0) begin
             closed = '0;
             loaded = '0;
+            close_before = '0;
         end else begin
             if (state === DERIVE) begin
                 checks++;
-                if (collector >= COLLECTORS || !closed[collector] || !loaded[collector]) begin
-                    failures++;
-                    if (failures <= 10)
-                        $display("[%0t] INVARIANT FAIL drain_lengths_loaded slice %0d collector %0d: message derived %s", $realtime, slice,
-                                 collector, collector < COLLECTORS && closed[collector] ? "before its set lengths were loaded"
-                                                                                         : "without a close since the reset");
-                end
+                if (collector >= COLLECTORS || !closed[collector] || !loaded[collector])
+                    fail(int'(collector), collector < COLLECTORS && closed[collector] ? "message derived before its set lengths were loaded"
+                                                                                      : "message derived without a close since the reset");
             end
             for (int c = 0; c < COLLECTORS; c++) begin
+                checks++;
+                if (length_load[c] !== close_before[c])
+                    fail(c, close_before[c] ? "set lengths not loaded in the cycle after the close"
+                                            : "set lengths loaded without a close in the cycle before");
+            end
+            for (int c = 0; c < COLLECTORS; c++) begin
+                close_before[c] = close[c] === 1'b1;
                 if (close[c] === 1'b1) begin
                     closed[c] = 1'b1;
                     loaded[c] = 1'b0;
@@ -188,9 +251,9 @@ module drain_lengths_check #(
 endmodule
 
 
-// Slot pipeline of one slice: when a core reset ends, no slot is valid in
-// cycles 5 to 9, so a stage valid that the reset reaches only through the
-// stage before it is low as well.
+// Slot pipeline of one slice. Every stage valid of cycles 5 to 9 is reset
+// directly, so after every edge that sees the core reset, the first one
+// included, no slot is valid, and nothing under reset acts on a slot.
 module pipeline_reset_check (
     input  wire clk,
     input  wire reset,
@@ -214,13 +277,13 @@ module pipeline_reset_check (
 
     always @(negedge clk) begin
         logic [4:0] valid;
-        if (reset_before === 1'b1 && reset === 1'b0) begin
+        if (reset_before === 1'b1) begin
             checks++;
             valid = {write_valid_s9, slot_valid_s8, slot_valid_s7, slot_valid_s6, slot_valid_s5};
             if (valid !== 5'd0) begin
                 failures++;
                 if (failures <= 10)
-                    $display("[%0t] INVARIANT FAIL pipeline_empty_after_reset slice %0d: valids of cycles 9 to 5 are %b after the reset",
+                    $display("[%0t] INVARIANT FAIL pipeline_empty_after_reset slice %0d: valids of cycles 9 to 5 are %b after a reset edge",
                              $realtime, slice, valid);
             end
         end
@@ -411,6 +474,54 @@ module column_time_check #(
                 end
             end
         end
+    end
+
+endmodule
+
+
+// Column clock at the top. The column registers are clocked only under reset,
+// in scan shift and in the cycle after a time write, since in any other cycle
+// they already hold the export time register. The gate's enable is latched
+// while the clock is low, so a pulse is judged on the update and reset seen at
+// the falling edge before it.
+module column_clock_check (
+    input  wire clk,
+    input  wire reset,
+    input  wire armed,
+    input  wire update,
+    input  wire test_enable,
+    input  wire column_clk,
+    output int  checks,
+    output int  failures
+);
+
+    int   pulses;
+    int   pulses_before;
+    logic needed_before;
+
+    initial begin
+        checks = 0;
+        failures = 0;
+        pulses = 0;
+        pulses_before = 0;
+        needed_before = 1'b1;
+    end
+
+    always @(posedge column_clk)
+        pulses++;
+
+    always @(negedge clk) begin
+        if (armed) begin
+            checks++;
+            if (pulses != pulses_before && !needed_before) begin
+                failures++;
+                if (failures <= 10)
+                    $display("[%0t] INVARIANT FAIL column_clock_needed: column registers clocked without a time write, reset or scan shift",
+                             $realtime);
+            end
+        end
+        pulses_before = pulses;
+        needed_before = update !== 1'b0 || reset !== 1'b0 || test_enable !== 1'b0;
     end
 
 endmodule

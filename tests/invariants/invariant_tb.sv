@@ -6,7 +6,7 @@ module invariant_tb;
 
   localparam int ADDRESS_BITS = 8;
   localparam int COLUMNS = 4;
-  localparam int SLICE_INVARIANTS = 7;
+  localparam int SLICE_INVARIANTS = 8;
 
   flow_exporter_tb bench ();
 
@@ -33,11 +33,13 @@ module invariant_tb;
 
   string names [SLICE_INVARIANTS] = '{"drain_read_answer", "drain_snapshot_stable", "drain_lengths_loaded",
                                       "pipeline_empty_after_reset", "queue_credit_running", "merge_zero_beyond_end",
-                                      "round_robin_start"};
+                                      "round_robin_start", "drain_read_used"};
   int checks [SLICE_INVARIANTS][SLICES];
   int failures [SLICE_INVARIANTS][SLICES];
   int column_checks;
   int column_failures;
+  int clock_checks;
+  int clock_failures;
 
   `define SLICE_CHECKS(N) \
     drain_read_check #(.ADDRESS_BITS(ADDRESS_BITS)) u_drain_``N ( \
@@ -126,6 +128,20 @@ module invariant_tb;
       .last_stream (bench.dut.u_distributor.g_slice[N].last_stream), \
       .checks      (checks[6][N]), \
       .failures    (failures[6][N]) \
+    ); \
+    drain_read_used_check #(.ADDRESS_BITS(ADDRESS_BITS)) u_read_used_``N ( \
+      .clk            (bench.clk_core), \
+      .reset          (bench.dut.u_slice_``N.u_drain.reset), \
+      .armed          (core_armed), \
+      .slice          (N), \
+      .read_request   (bench.dut.u_slice_``N.u_drain.drain_read_request), \
+      .read_accept    (bench.dut.u_slice_``N.u_drain.drain_read_accept), \
+      .read_address   (bench.dut.u_slice_``N.u_drain.drain_read_address), \
+      .load_buffer    (bench.dut.u_slice_``N.u_drain.load_buffer), \
+      .local_word     (bench.dut.u_slice_``N.u_drain.local_word), \
+      .queue_clearing (bench.dut.u_slice_``N.u_drain.queue_clearing), \
+      .checks         (checks[7][N]), \
+      .failures       (failures[7][N]) \
     );
 
   `SLICE_CHECKS(0)
@@ -147,6 +163,17 @@ module invariant_tb;
                      bench.dut.u_config.g_column[1].column_time, bench.dut.u_config.g_column[0].column_time}),
     .checks        (column_checks),
     .failures      (column_failures)
+  );
+
+  column_clock_check u_column_clock (
+    .clk         (bench.clk_core),
+    .reset       (bench.dut.u_config.reset),
+    .armed       (core_armed),
+    .update      (bench.dut.u_config.update),
+    .test_enable (bench.dut.u_config.scan_en),
+    .column_clk  (bench.dut.u_config.column_clk),
+    .checks      (clock_checks),
+    .failures    (clock_failures)
   );
 
   // Summary after the bench's own verdict. A check that never ran fails.
@@ -184,6 +211,7 @@ module invariant_tb;
       bad += judge(names[i], total_checks, total_failures, {" (by slice:", per_slice, ")"});
     end
     bad += judge("column_time_current", column_checks, column_failures, " (top)");
+    bad += judge("column_clock_needed", clock_checks, clock_failures, " (top)");
     if (bad == 0) begin
       $display("INVARIANTS PASS");
     end else begin
