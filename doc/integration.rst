@@ -75,13 +75,15 @@ sign-off measures it (mean over the top's registers):
 ============ ======== ========== ========== ==========
 Clock        Period   SS         TT         FF
 ============ ======== ========== ========== ==========
-``clk_core`` 1000 ps  407.5 ps   296.7 ps   235.6 ps
-``clk_inj``  1280 ps  355.8 ps   261.2 ps   209.3 ps
+``clk_core`` 1000 ps  434.5 ps   316.2 ps   250.6 ps
+``clk_inj``  1280 ps  382.5 ps   279.3 ps   221.5 ps
 ============ ======== ========== ========== ==========
 
 Over the slices' registers as well, flat timing reads ``clk_core`` from
-351.7 to 434.2 ps at SS and from 203.4 to 251.5 ps at FF, and ``clk_inj``
-from 331.9 to 366.6 ps at SS and from 193.7 to 224.1 ps at FF.
+371.0 to 464.9 ps at SS and from 214.2 to 278.7 ps at FF, and ``clk_inj``
+from 355.6 to 394.5 ps at SS and from 203.4 to 228.6 ps at FF (release 1.3,
+run R33). Inside each slice the memories' clocks run through their own
+clock gates, enabled only in the cycles that read or write.
 
 Port timing
 -----------
@@ -93,7 +95,11 @@ the export bus so that the chip keeps 450 and 640 ps. The views give the
 same budgets as times from a rising edge at the macro's clock pin. The
 table lists, with the specification's uncertainty and 5% derates, the
 latest and earliest time at which an input may change, and the latest and
-earliest time at which an output changes (run R23).
+earliest time at which an output changes (run R23, release 1.1). In
+release 1.3 the record registers capture earlier, so the record inputs
+must hold up to 16 ps (FF) and 25 ps (SS) longer after the edge, and may
+arrive up to 11 ps (FF) and 29 ps (SS) later, than release 1.2's views
+give (R33). The views in ``build/handoff`` are the reference.
 
 =============================== ============= ============= =============
 Ports, times after the edge     SS            TT            FF
@@ -114,9 +120,10 @@ clock pin arrival plus the insertion delay above, within the chip's own
 skew allowance. Launched from such a register, a record input is held by
 the macro's own hold buffers at a minimum input delay of 0 ps, as the
 specification sets it: at FF each bit needs about 49 ps of data delay from
-its pin, and most of the top's 5,232 hold buffers stand in front of the
-ingress registers (run R17). The ingress registers are clocked about 12 ps
-ahead of the mean for the same reason (port skew 22.0 ps at SS, limit
+its pin, and most of the top's hold buffers stand in front of the
+ingress registers (run R17; 4,066 in all in release 1.3). The ingress
+registers are clocked ahead of the mean for the same reason, from release
+1.3 two buffer levels of the tree early (port skew 22.8 ps at SS, limit
 50 ps). If the flow cache can guarantee a minimum delay (its register's
 clock-to-output and the wire to the macro), each 10 ps of it would let
 about 800 of those buffers go in a later build.
@@ -138,14 +145,19 @@ every 2.16 um along those straps under each pad.
 the sign-off configuration.
 
 The static drop allowed on each rail is 3%, shared as 2% from the bumps to
-the slices' M6 pins and 1% inside each slice. The sign-off measured 1.71%
-(VDD) and 1.70% (VSS) at the top and 0.398% and 0.381% in the slice.
+the slices' M6 pins and 1% inside each slice. The sign-off measured 0.756%
+(VDD) and 0.754% (VSS) at the top and 0.126% and 0.153% in the slice in
+release 1.3 (R33). Release 1.2, whose slices drew more than twice as much,
+measured 1.71% and 1.70% at the top and 0.424% and 0.403% in the slice
+(R31).
 
-In the sustained workload of the testbench the macro draws 378.4 mW at TT,
-of which 363.7 mW are the eight slices (45.5 mW each, 40.7 mW of that in
-their memories) and 14.7 mW the top's own logic. The memories' power is the
-specification's estimate, as their models carry no power, so the total is
-an estimate. The activity is the workload run's (198.5 Gb/s of export).
+In the sustained workload of the testbench the macro draws 175.3 mW at TT
+in release 1.3 (R33), of which 160.7 mW are the eight slices (20.1 mW each,
+15.5 mW of that in their memories, 12.5 mW of it the specification's fixed
+estimates) and 14.6 mW the top's own logic. Release 1.2 drew 378.3 mW.
+The memories' power is the specification's estimate and what their Liberty
+charges, mostly on their clock pins, so the total is an estimate. The
+activity is the workload run's (198.5 Gb/s of export).
 
 Resets
 ------

@@ -45,3 +45,4 @@ Records
 * ``R30_eco_development.rst``: the release 1.2 ECO on the released slice, its faults on the way and first sign-off
 * ``R31_release_1_2.rst``: release 1.2 from a clean checkout, the ECO at both levels at SIGNOFF PASS
 * ``R32_power_baseline.rst``: release 1.2's RTL in the sources, built as before, its power broken down, and release 1.2 rebuilt from its commit
+* ``R33_release_1_3.rst``: release 1.3, memory clock gates and the flow's closure, both levels at SIGNOFF PASS with the goals met

@@ -59,3 +59,5 @@ R31,1a8936c,export_slice,release 1.2 ECO: whole sign-off and release,+54.1,,+10.
 R31,1a8936c,flow_exporter,release 1.2 ECO: whole sign-off and release,+115.3,,+14.0,,0,175862 (die),release 1.2 from a clean checkout: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (31 passed); layout is release 1.1's; drop 1.71% / 1.70%
 R32,63713a9,export_slice,whole sign-off (release 1.2 RTL in the sources),+63.0,,+10.1,,0,16354 (die),baseline of release 1.3: SIGNOFF PASS (28 passed) with --record after a first run that failed only the record; 45.49 mW; 34665 placed cells; 5826.6 um2
 R32,63713a9,flow_exporter,whole sign-off (release 1.2 RTL in the sources),+106.9,,+10.0,,0,175862 (die),baseline of release 1.3: SIGNOFF PASS (29 passed) with --record; 379.27 mW; 49844 placed cells; 7845.0 um2
+R33,c41b0c6,export_slice,release 1.3: whole sign-off and release,+44.7,,+13.0,,0,16354 (die),release 1.3 from a clean checkout with the lock checked: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); 20.09 mW; 34138 placed cells; 5748.2 um2; drop 0.126% / 0.153%
+R33,c41b0c6,flow_exporter,release 1.3: whole sign-off and release,+114.4,,+13.4,,0,175862 (die),release 1.3 from a clean checkout with the lock checked: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); 175.34 mW; 48388 placed cells; 7634.8 um2; drop 0.756% / 0.754%
