@@ -43,9 +43,7 @@ proc clock_tree_nets {clock depth} {
 
 # Puts a memory's clock pin on the register tree, at a set depth: a buffer
 # of the memory's own, beside the driver of the nearest tree net of that
-# depth, drives the pin. Only nets that feed further buffers count, since a
-# leaf net at that depth, where one branch of the tree is shallow, reaches
-# the pin no earlier than the registers.
+# depth, drives the pin.
 proc hang_on_tree {iterm clock buffer_master depth} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -56,7 +54,7 @@ proc hang_on_tree {iterm clock buffer_master depth} {
     set feed_distance 0
     foreach net [clock_tree_nets $clock $depth] {
         set driver [net_driver $net]
-        if {$driver eq "NULL" || ![feeds_buffer $net]} {
+        if {$driver eq "NULL"} {
             continue
         }
         lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -82,15 +80,6 @@ proc hang_on_tree {iterm clock buffer_master depth} {
     $buffer setPlacementStatus PLACED
     puts [format "memory clock: %s/%s from %s, %.1f um from the pin" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$feed getName] [expr {double($feed_distance) / $dbu}]]
-}
-
-proc feeds_buffer {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
 }
 
 proc net_driver {net} {

@@ -13,13 +13,19 @@ set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_laye
 pnr_hook eco
 
 # Parasitics extracted now, and the constraints read again on them, so that
-# each port budget counts from the mean arrival on these wires
+# each port budget counts from the mean arrival on these wires. They are
+# extracted again only once the wiring has changed.
+set ::extracted 0
 proc extract_eco {} {
     upvar #0 level level
+    if {$::extracted} {
+        return
+    }
     write_def $::env(OUT).extract.def
     extract_routed $::env(OUT).extract.def $::env(OUT).spef
     read_sdc constraints/$level.func.sdc
     leave_scan_enable_free
+    set ::extracted 1
 }
 
 # Slew at every hardened block's input pin, and at the cell inputs on nets
@@ -56,15 +62,17 @@ proc reroute {nets} {
     }
     global_route -end_incremental
     route_detail
+    set ::extracted 0
 }
 
 # Widening of slow inputs, at levels that set eco_slew (ps)
 # A net into a hardened block's input, or a long net between cells, that
-# crosses another block can't be buffered on the way. Where its slew exceeds eco_slew, it gets double width
-# and spacing on the block-crossing layer and is routed again; the rest of
-# the routing stays. Rerouting moves neighbours too, so each round extracts
-# again. A widened net that came out slower than before, because the wide
-# rule drove it round a block, goes back to the default rule.
+# crosses another block can't be buffered on the way. Where its slew exceeds
+# eco_slew, it gets double width and spacing on the block-crossing layer and
+# is routed again; the rest of the routing stays. Rerouting moves
+# neighbours too, so each round extracts again. A widened net that came out
+# slower than before, because the wide rule drove it round a block, goes
+# back to the default rule.
 if {[info exists setting(eco_slew)]} {
     lassign $setting(eco_wide_layer) wide_layer wide_factor
     create_ndr -name eco_wide -width [list $wide_layer *$wide_factor] -spacing [list $wide_layer *$wide_factor]
@@ -141,6 +149,7 @@ proc place_and_route_changes {masters} {
     }
     global_route -end_incremental
     route_detail
+    set ::extracted 0
     puts "eco: [llength $changed_insts] cells and [dict size $changed_nets] nets changed"
 }
 
