@@ -208,3 +208,12 @@ Not checked
 * The register file model's branches for a clock edge without its enable
   are no longer reached in the bench (branch coverage 99.4%, 313 of 315),
   since the gate now stops those edges.
+
+After the release run
+---------------------
+
+Commit c0831d9 took out a filter in the memory clock hanging that never
+chose another net, and made the post-route stage extract only after its
+wiring changes. ``make all`` from a new build folder on that flow gave the
+final DEF, GDS and netlists of both levels byte for byte those of this run,
+in 7.8 minutes.
