@@ -16,8 +16,8 @@ stamp = $(shell scripts/stamp.sh build/stamps/$(1).sha $(2) && echo build/stamps
 
 # Content stamps
 STAMP_celllist := $(call stamp,celllist,scripts/cell_list.tcl)
-STAMP_synth_export_slice := $(call stamp,synth-export_slice,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/export_slice.*.sdc))
-STAMP_synth_flow_exporter := $(call stamp,synth-flow_exporter,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/flow_exporter.*.sdc))
+STAMP_synth_export_slice := $(call stamp,synth-export_slice,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/export_slice*.sdc))
+STAMP_synth_flow_exporter := $(call stamp,synth-flow_exporter,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/flow_exporter*.sdc))
 
 include tools/tools.mk
 include tools/pnr.mk

@@ -18,6 +18,7 @@ source /opt/signoff/sdc.tcl
 # the uncertainty, so both keep margin:
 #
 #   clk_core 1000 ps: input and output delay 600 ps, slice keeps 370 ps
+#   clk_core  909 ps: input and output delay 545 ps, slice keeps 334 ps
 #   clk_inj  1280 ps: input and output delay 768 ps, slice keeps 474 ps
 #
 # Hold: the top's flight register launches no earlier than its clock-to-output
@@ -33,7 +34,7 @@ set output_min 0
 # Core side
 set core_inputs [get_ports {rec_valid rec_data[*] rec_meta[*] export_time[*] rst_core}]
 set core_outputs [get_ports rec_credit]
-set core_budget [expr {round($top_share * 1000)}]
+set core_budget [expr {round($top_share * $core_port_period)}]
 set_input_delay {*}[at_mean_arrival clk_core] -max $core_budget $core_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min $input_min $core_inputs
 set_output_delay {*}[at_mean_arrival clk_core] -max $core_budget $core_outputs

@@ -2,6 +2,8 @@
 
 set clk_core_period 5000
 set clk_inj_period 5000
+# Core port budgets as at the 1.0 GHz grade
+set core_port_period 1000
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/export_slice.clocks.sdc
 

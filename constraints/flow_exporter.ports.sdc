@@ -31,7 +31,7 @@ set_output_delay {*}[at_mean_arrival clk_inj] -min 0 $export_outputs
 # is what times it.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_inj [get_ports rst_inj_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_port_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 1280 -ignore_clock_latency -from [get_ports rst_inj_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_inj_n}]
 

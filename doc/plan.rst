@@ -356,8 +356,13 @@ uncertainty:
 Clock      Period   Input and output delay Left to the slice
 ========== ======== ====================== ===================
 clk_core   1000 ps  600 ps                 370 ps
+clk_core   909 ps   545 ps                 334 ps
 clk_inj    1280 ps  768 ps                 474 ps
 ========== ======== ====================== ===================
+
+The 909 ps row is the 1.1 GHz speed grade, whose functional constraints
+take the top's 60% of the shorter period. The shift mode keeps the 1.0 GHz
+budgets at both grades, since its 5 ns cycle leaves room for either.
 
 Inputs have a minimum delay of 30 ps, the top's fast clock-to-output, and
 outputs a minimum of 0. Scan ports get 2.0 ns of the 5 ns shift cycle on

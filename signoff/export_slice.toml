@@ -75,21 +75,20 @@ scheme = "qualified"
 from = ["u_queue.g_descriptor[*].words", "u_queue.g_descriptor[*].empty"]
 reason = "descriptor FIFO entries, written a core cycle before the Gray descriptor pointer that makes them visible, and read only behind that pointer's synchronized copy"
 
-# Release 1.3: power, cells and slack against release 1.2. Power is the
-# estimate of the plan's section "Power recovery" with 8% of room; the
-# cells are the placed count of release 1.2's RTL built with its flow (R32)
-# and the cell area is release 1.2's (R31).
+# Release 1.4: the same layout as the 1.1 GHz grade, judged at 1.0 GHz.
+# Power, cells and area are release 1.3's (R33) with 5% of room, and the
+# slack is release 1.3's margin.
 [[goal]]
 figure = "power_mw"
-max = 22.0
+max = 21.1
 
 [[goal]]
 figure = "placed_cells"
-max = 34665
+max = 35845
 
 [[goal]]
 figure = "cell_area_um2"
-max = 5880.3
+max = 6035.6
 
 [[goal]]
 figure = "setup_slack_ns"

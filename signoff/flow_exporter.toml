@@ -85,21 +85,20 @@ from = ["scan_in"]
 to = ["u_slice_*.scan_in"]
 reason = "scan inputs move only in shift mode; in functional mode scan_en holds every scan flop on its D input, so nothing reads them"
 
-# Release 1.3: power, cells and slack against release 1.2. Power is the
-# estimate of the plan's section "Power recovery" with 8% of room; the
-# cells are the placed count of release 1.2's RTL built with its flow (R32)
-# and the cell area is release 1.2's (R31).
+# Release 1.4: the same layout as the 1.1 GHz grade, judged at 1.0 GHz.
+# Power, cells and area are release 1.3's (R33) with 5% of room, and the
+# slack is release 1.3's margin.
 [[goal]]
 figure = "power_mw"
-max = 193.0
+max = 184.1
 
 [[goal]]
 figure = "placed_cells"
-max = 49844
+max = 50807
 
 [[goal]]
 figure = "cell_area_um2"
-max = 7778.5
+max = 8016.5
 
 [[goal]]
 figure = "setup_slack_ns"

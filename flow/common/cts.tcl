@@ -86,7 +86,7 @@ report_clock_skew -digits 1
 # The constraints are read again so that each port's delay counts from the
 # mean arrival at the registers of this tree.
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+read_sdc $func_sdc
 leave_scan_enable_free
 
 # Port buffers

@@ -5,7 +5,7 @@ source flow/common/open.tcl
 source flow/common/clock.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+read_sdc $func_sdc
 leave_scan_enable_free
 
 set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_layer) \
@@ -23,7 +23,7 @@ proc extract_eco {} {
     }
     write_def $::env(OUT).extract.def
     extract_routed $::env(OUT).extract.def $::env(OUT).spef
-    read_sdc constraints/$level.func.sdc
+    read_sdc $::func_sdc
     leave_scan_enable_free
     set ::extracted 1
 }

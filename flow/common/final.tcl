@@ -5,7 +5,7 @@ source flow/common/open.tcl
 source flow/common/clock.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+read_sdc $func_sdc
 
 # Fill
 # Decaps go first, in every gap they fit, and fillers close the rest.
@@ -37,7 +37,7 @@ write_verilog $::env(OUT).v
 # The final DEF is extracted as the sign-off extracts it, and the
 # constraints are read again on the extracted wires.
 extract_routed $::env(OUT).def $::env(OUT).spef
-read_sdc constraints/$level.func.sdc
+read_sdc $func_sdc
 report_timing_summary
 report_clock_skew -digits 1
 report_clock_latency -digits 1

@@ -4,7 +4,7 @@ source flow/common/open.tcl
 source flow/common/clock.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+read_sdc $func_sdc
 leave_scan_enable_free
 
 set_routing_layers -signal $setting(min_routing_layer)-$setting(max_routing_layer) \
@@ -34,7 +34,7 @@ if {$antennas > 0} {
 # register, chosen on wires without parasitics, arrived up to 16 ps late,
 # which hid as much of the record inputs' hold.
 estimate_parasitics -global_routing
-read_sdc constraints/$level.func.sdc
+read_sdc $func_sdc
 leave_scan_enable_free
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

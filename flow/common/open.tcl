@@ -60,7 +60,10 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Constraints
-read_sdc constraints/$level.func.sdc
+# The layout is built and repaired for the 1.1 GHz speed grade. The 1.0 GHz
+# grade is judged on the same layout, with its own constraints.
+set func_sdc constraints/${level}_1100.func.sdc
+read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 if {$level eq "flow_exporter"} {
     # The platform gives the supply mesh's layers no resistance, which stops

@@ -9,7 +9,8 @@ source flow/common/open.tcl
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.$mode.sdc"}]
+read_sdc $sdc
 report_clock_latency -digits 1
 
 if {$mode eq "func"} {

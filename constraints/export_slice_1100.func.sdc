@@ -1,0 +1,4 @@
+# export_slice, functional mode at the 1.1 GHz speed grade
+
+set clk_core_period 909
+source [file dirname [info script]]/export_slice.functional.sdc
