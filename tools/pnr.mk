@@ -13,6 +13,9 @@ TOP_PNR := $(PNR_BUILD)/flow_exporter/pnr
 SLICE_VIEWS := $(PNR_BUILD)/export_slice/views
 SLICE_LEF := $(SLICE_VIEWS)/export_slice.lef
 SLICE_LIB := $(SLICE_VIEWS)/export_slice_slow.lib
+# Views of the 1.1 GHz grade, from the same layout with that grade's constraints
+SLICE_VIEWS_1100 := $(PNR_BUILD)/export_slice/views_1100
+SLICE_LIB_1100 := $(SLICE_VIEWS_1100)/export_slice_slow.lib
 SLICE_FINAL := $(PNR_BUILD)/export_slice/final
 TOP_FINAL := $(PNR_BUILD)/flow_exporter/final
 
@@ -23,9 +26,9 @@ PNR_CORNERS := CORNERS="slow fast"
 # Makefile), so only the stages whose scripts changed are redone.
 # The top's power grid reads the slice's settings too.
 PNR_OPEN := flow/common/platform.tcl flow/common/open.tcl $(PNR_HOOKS) tools/pnr.mk
-SLICE_OPEN := $(PNR_OPEN) flow/export_slice/settings.tcl $(wildcard constraints/export_slice.*.sdc)
+SLICE_OPEN := $(PNR_OPEN) flow/export_slice/settings.tcl $(wildcard constraints/export_slice*.sdc)
 TOP_OPEN := $(PNR_OPEN) flow/export_slice/settings.tcl flow/flow_exporter/settings.tcl \
-	$(wildcard constraints/flow_exporter.*.sdc)
+	$(wildcard constraints/flow_exporter*.sdc)
 STAMP_slice_1 := $(call stamp,slice-1,$(SLICE_OPEN) flow/export_slice/floorplan.tcl flow/common/scan.tcl flow/common/pins.tcl)
 STAMP_slice_2 := $(call stamp,slice-2,$(SLICE_OPEN) flow/common/scan_swap.tcl flow/common/scan.tcl)
 STAMP_slice_3 := $(call stamp,slice-3,$(SLICE_OPEN) flow/export_slice/pdn.tcl)
@@ -97,11 +100,17 @@ $(SLICE_VIEWS)/export_slice.shift.sdc: $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_f
 	$(call pnr_stage,export_slice,$(basename $@),$(SLICE_ROUTED) CORNER=slow MODE=shift SDC_OUT=$@,flow/common/views.tcl)
 $(SLICE_VIEWS)/export_slice_%.lib: $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef $(STAMP_slice_views)
 	$(call pnr_stage,export_slice,$(basename $@),$(SLICE_ROUTED) CORNER=$*,flow/common/views.tcl)
+$(SLICE_LIB_1100) $(SLICE_VIEWS_1100)/export_slice.func.sdc &: \
+		$(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef $(STAMP_slice_views)
+	$(call pnr_stage,export_slice,$(basename $(SLICE_LIB_1100)),$(SLICE_ROUTED) CORNER=slow SDC=constraints/export_slice_1100.func.sdc SDC_OUT=$(SLICE_VIEWS_1100)/export_slice.func.sdc,flow/common/views.tcl)
+$(SLICE_VIEWS_1100)/export_slice_%.lib: $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef $(STAMP_slice_views)
+	$(call pnr_stage,export_slice,$(basename $@),$(SLICE_ROUTED) CORNER=$* SDC=constraints/export_slice_1100.func.sdc,flow/common/views.tcl)
 
 # Top
-TOP_VIEWS := SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS)
-SLICE_CORNER_LIBS := $(SLICE_VIEWS)/export_slice_slow.lib $(SLICE_VIEWS)/export_slice_fast.lib
-$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) $(STAMP_top_1)
+# The top is built for the 1.1 GHz grade, on the slice's views of that grade.
+TOP_VIEWS := SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS_1100)
+SLICE_CORNER_LIBS := $(SLICE_VIEWS_1100)/export_slice_slow.lib $(SLICE_VIEWS_1100)/export_slice_fast.lib
+$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB_1100) $(STAMP_top_1)
 	$(call pnr_stage,flow_exporter,$(basename $@),NETLIST=$< $(TOP_VIEWS),flow/flow_exporter/floorplan.tcl)
 $(TOP_PNR)/2_scan.odb: $(TOP_PNR)/1_floorplan.odb $(STAMP_top_2)
 	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$< $(TOP_VIEWS),flow/common/scan_swap.tcl)
@@ -128,14 +137,22 @@ $(TOP_FINAL)/flow_exporter.%: $(TOP_PNR)/9_final.%
 # Top views for the chip, as the slice's
 TOP_VIEWS_DIR := $(PNR_BUILD)/flow_exporter/views
 TOP_LEF := $(TOP_VIEWS_DIR)/flow_exporter.lef
-TOP_ROUTED := IN_DB=$(TOP_PNR)/9_final.odb SPEF=$(TOP_PNR)/9_final.spef NO_PORT_DRIVERS=1 $(TOP_VIEWS)
+TOP_VIEWS_DIR_1100 := $(PNR_BUILD)/flow_exporter/views_1100
+TOP_ROUTED_1100 := IN_DB=$(TOP_PNR)/9_final.odb SPEF=$(TOP_PNR)/9_final.spef NO_PORT_DRIVERS=1 $(TOP_VIEWS)
+TOP_ROUTED := IN_DB=$(TOP_PNR)/9_final.odb SPEF=$(TOP_PNR)/9_final.spef NO_PORT_DRIVERS=1 \
+	SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS)
 $(TOP_LEF) $(TOP_VIEWS_DIR)/flow_exporter_slow.lib $(TOP_VIEWS_DIR)/flow_exporter.func.sdc &: \
-		$(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(STAMP_top_views)
+		$(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(SLICE_LIB) $(STAMP_top_views)
 	$(call pnr_stage,flow_exporter,$(TOP_VIEWS_DIR)/flow_exporter_slow,$(TOP_ROUTED) CORNER=slow ABSTRACT=$(TOP_LEF) SDC_OUT=$(TOP_VIEWS_DIR)/flow_exporter.func.sdc,flow/common/views.tcl)
-$(TOP_VIEWS_DIR)/flow_exporter.shift.sdc: $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(STAMP_top_views)
+$(TOP_VIEWS_DIR)/flow_exporter.shift.sdc: $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(SLICE_LIB) $(STAMP_top_views)
 	$(call pnr_stage,flow_exporter,$(basename $@),$(TOP_ROUTED) CORNER=slow MODE=shift SDC_OUT=$@,flow/common/views.tcl)
-$(TOP_VIEWS_DIR)/flow_exporter_%.lib: $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(STAMP_top_views)
+$(TOP_VIEWS_DIR)/flow_exporter_%.lib: $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(SLICE_VIEWS)/export_slice_%.lib $(STAMP_top_views)
 	$(call pnr_stage,flow_exporter,$(basename $@),$(TOP_ROUTED) CORNER=$*,flow/common/views.tcl)
+$(TOP_VIEWS_DIR_1100)/flow_exporter_slow.lib $(TOP_VIEWS_DIR_1100)/flow_exporter.func.sdc &: \
+		$(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(STAMP_top_views)
+	$(call pnr_stage,flow_exporter,$(TOP_VIEWS_DIR_1100)/flow_exporter_slow,$(TOP_ROUTED_1100) CORNER=slow SDC=constraints/flow_exporter_1100.func.sdc SDC_OUT=$(TOP_VIEWS_DIR_1100)/flow_exporter.func.sdc,flow/common/views.tcl)
+$(TOP_VIEWS_DIR_1100)/flow_exporter_%.lib: $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(SLICE_VIEWS_1100)/export_slice_%.lib $(STAMP_top_views)
+	$(call pnr_stage,flow_exporter,$(basename $@),$(TOP_ROUTED_1100) CORNER=$* SDC=constraints/flow_exporter_1100.func.sdc,flow/common/views.tcl)
 
 # Placed-design gate on the stitched layout, which reads the stitch log for
 # constraints that matched nothing
@@ -151,9 +168,11 @@ FINAL_SUFFIXES := odb def v spef
 pnr-export_slice: $(SLICE_PNR)/5_stitch.odb
 route-export_slice: $(foreach suffix,$(FINAL_SUFFIXES),$(SLICE_FINAL)/export_slice.$(suffix))
 views-export_slice: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_VIEWS)/export_slice_typical.lib $(SLICE_VIEWS)/export_slice_fast.lib \
-	$(SLICE_VIEWS)/export_slice.func.sdc $(SLICE_VIEWS)/export_slice.shift.sdc
+	$(SLICE_VIEWS)/export_slice.func.sdc $(SLICE_VIEWS)/export_slice.shift.sdc \
+	$(foreach corner,slow typical fast,$(SLICE_VIEWS_1100)/export_slice_$(corner).lib) $(SLICE_VIEWS_1100)/export_slice.func.sdc
 views-flow_exporter: $(TOP_LEF) $(TOP_VIEWS_DIR)/flow_exporter_slow.lib $(TOP_VIEWS_DIR)/flow_exporter_typical.lib \
-	$(TOP_VIEWS_DIR)/flow_exporter_fast.lib $(TOP_VIEWS_DIR)/flow_exporter.func.sdc $(TOP_VIEWS_DIR)/flow_exporter.shift.sdc
+	$(TOP_VIEWS_DIR)/flow_exporter_fast.lib $(TOP_VIEWS_DIR)/flow_exporter.func.sdc $(TOP_VIEWS_DIR)/flow_exporter.shift.sdc \
+	$(foreach corner,slow typical fast,$(TOP_VIEWS_DIR_1100)/flow_exporter_$(corner).lib) $(TOP_VIEWS_DIR_1100)/flow_exporter.func.sdc
 pnr-flow_exporter: $(TOP_PNR)/5_stitch.odb
 route-flow_exporter: $(foreach suffix,$(FINAL_SUFFIXES),$(TOP_FINAL)/flow_exporter.$(suffix))
 check-place-export_slice: $(SLICE_PNR)/check_place.log
@@ -167,7 +186,7 @@ FLAT_INPUTS := SLICE_NETLIST=$(SLICE_FINAL)/export_slice.v SLICE_SPEF=$(SLICE_FI
 FLAT_FILES := $(SLICE_FINAL)/export_slice.v $(SLICE_FINAL)/export_slice.spef \
 	$(TOP_FINAL)/flow_exporter.v $(TOP_FINAL)/flow_exporter.spef
 STAMP_flat := $(call stamp,flat,flow/common/platform.tcl flow/common/flat_design.tcl flow/common/flat_timing.tcl constraints/flat_timing.sdc \
-	$(wildcard constraints/flow_exporter.*.sdc))
+	$(wildcard constraints/flow_exporter*.sdc))
 # The log stays when the run fails; the target is a mark of a passing run.
 $(FLAT)/%.pass: $(FLAT_FILES) $(STAMP_flat)
 	$(call pnr_stage,flow_exporter,$(FLAT)/$*,CORNER=$* $(FLAT_INPUTS),flow/common/flat_timing.tcl)

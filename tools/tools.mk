@@ -16,7 +16,7 @@ SYNTH_SDC_DIR ?= /opt/signoff
 # Per level: sources (one module a file, the rest found in SYNTH_RTL_DIR),
 # constraints, black boxes, top parameters (NAME=VALUE) and extra Liberty views
 SYNTH_SOURCES_export_slice ?= $(SYNTH_RTL_DIR)/export_slice.v
-SYNTH_SDC_export_slice ?= constraints/export_slice.func.sdc
+SYNTH_SDC_export_slice ?= constraints/export_slice_1100.func.sdc
 SYNTH_BLACKBOX_export_slice ?=
 SYNTH_PARAMETERS_export_slice ?=
 SYNTH_LIBS_export_slice ?=
@@ -24,7 +24,7 @@ SYNTH_LIBS_export_slice ?=
 # The slice stays a black box until its timing view replaces it: then set
 # SYNTH_BLACKBOX_flow_exporter empty and SYNTH_LIBS_flow_exporter to the view.
 SYNTH_SOURCES_flow_exporter ?= $(SYNTH_RTL_DIR)/flow_exporter.v
-SYNTH_SDC_flow_exporter ?= constraints/flow_exporter.func.sdc
+SYNTH_SDC_flow_exporter ?= constraints/flow_exporter_1100.func.sdc
 SYNTH_BLACKBOX_flow_exporter ?= export_slice
 SYNTH_PARAMETERS_flow_exporter ?=
 SYNTH_LIBS_flow_exporter ?=
