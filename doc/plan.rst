@@ -474,6 +474,49 @@ stacks down to the slices' M6 pins and the band's M6 straps. Macro power for the
 estimate: 3 mW for each 256x128, 1.5 mW for each 64x64 and 0.5 mW for each
 32x46.
 
+Speed grade 1.1 GHz
+-------------------
+
+Release 1.4 signs one layout of each level off at two grades: clk_core at
+1.0 GHz and at 1.1 GHz (909 ps), with clk_inj, the uncertainty, the port
+delays in ns and the scan shift unchanged. The layout is synthesized,
+placed, repaired and routed against the 909 ps constraints, and the 1.0
+GHz grade is judged on the same layout.
+
+Release 1.3's layout (R33) timed at 909 ps fails in the slice only. The
+sign-off reads 52 of 18,070 endpoints short at SS, by 46.3 ps at worst and
+580 ps in all. The top's own paths keep 23.4 ps (the ingress read pointer
+into the other ingress units' ready), and only the slice's minimum period
+in its timing view fails there. Grouped by cause, from a timing session on
+the sign-off's SS parasitics (53 endpoints, 602 ps in all):
+
+=====================================  ====  ========  ========  ====================================  ========
+Cause (R33 at 909 ps)                  Ends  Worst ps  Total ps  Fix                                   Gain ps
+=====================================  ====  ========  ========  ====================================  ========
+Compactor into the lane parts, a       8     -46.3     -174      synthesis and repair at 909 ps:       60-100
+chain of 19 LVT full adders, captured                            SLVT full adders, a faster sum
+30 ps earlier than launched                                      structure
+Template SRAM's clock-gate enable,     1     -43.6     -44       repair at 909 ps on the enable's      40-60
+from the ingress read pointer; the                               20 cells
+gate is clocked one buffer below the
+root, about 50 ps early
+Ingress stage-5 clock-gate enable      1     -38.4     -38       as above                              40-60
+Drain checksums (UDP and IP sums)      7     -35.2     -135      as above                              40-60
+Collector lane sums                    3     -35.3     -72       as above                              40-60
+Template valid bits                    32    -17.6     -138      as above                              20-40
+=====================================  ====  ========  ========  ====================================  ========
+
+Synthesis maps the sums to ripple chains of ``FAx1`` at 1.0 GHz, which
+has one drive strength, so only its SLVT twin (about 20% faster a stage)
+or another structure makes it faster. The SLVT share of logic is 5.7% in
+the slice and 4.5% at the top, against the specification's 35%. The
+expected cost is leakage: SLVT at a fifth of the logic would add about 1 mW
+a slice at TT, against the 1.0 GHz goal of 21.1 mW (R33: 20.09). If the
+rebuilt layout still misses, the next steps are useful skew where the
+report shows the next stage's slack to pay for it, and the template
+gate one buffer deeper in the tree. Every exception and uncertainty stays
+as the specification gives it at both grades.
+
 Power recovery
 --------------
 
