@@ -289,7 +289,8 @@ memory-m4-bad: build/flow_exporter/final/flow_exporter.gds
 own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-timing-bad bumps bumps-bad scan-shift-final \
 	memory-m4 memory-m4-bad latency latency-bad cells-eco-export_slice cells-eco-flow_exporter equiv-eco \
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
-	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad
+	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad \
+	memory-clocks-shift memory-clocks-shift-bad memory-clocks-idle-bad
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OPTIONS ?=
