@@ -70,6 +70,57 @@ scan-shift-export_slice: $(SLICE_SIM)/scan_shift.log
 scan-shift-flow_exporter: $(TOP_SIM)/scan_shift.log
 scan-shift-final: $(SLICE_SIM)/scan_shift_final.log $(TOP_SIM)/scan_shift_final.log
 
+# Memory clock gates of the final slice netlist: closed while reset holds the
+# enables low, and open at every macro clock pin while scan_en is high. The
+# slice has 11 clock pins: two 256x128 SRAMs, one 32x46 SRAM and four 64x64
+# register files with a write and a read clock each.
+STAMP_memory_clocks := $(call stamp,memory-clocks,tests/memory_clock_tb.sv $(MACRO_MODELS) tools/sim.mk)
+MEMORY_CLOCK_BAD := $(SLICE_SIM)/memory_clocks_bad
+
+# $(call memory_clocks,NETLIST,LOG)
+memory_clocks = mkdir -p $(dir $(2)) && \
+	$(POPPY) sim -nospecify --threads $(SIM_THREADS) --seed 1 --top memory_clock_tb tests/memory_clock_tb.sv $(1) \
+		$(foreach model,$(SIM_CELL_MODELS) $(MACRO_MODELS),-v $(model)) \
+		+clock_pins=11 > $(2) 2>&1
+
+$(SLICE_SIM)/memory_clocks_final.log: $(SLICE_FINAL)/export_slice.v $(SIM_CELL_MODELS) $(STAMP_memory_clocks)
+	@$(call memory_clocks,$<,$@.tmp) || { cat $@.tmp; exit 1; }
+	@grep -q '^MEMORY CLOCKS PASS$$' $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep -E '^(PASS|FAIL) |^memory clocks:' $@
+
+.PHONY: memory-clocks-shift memory-clocks-shift-bad memory-clocks-idle-bad
+memory-clocks-shift: $(SLICE_SIM)/memory_clocks_final.log
+
+# The check must fail on a copy of the final netlist in which the test enable
+# of one register file's read gate is tied low.
+memory-clocks-shift-bad: $(SLICE_FINAL)/export_slice.v $(SIM_CELL_MODELS)
+	@mkdir -p $(MEMORY_CLOCK_BAD)
+	@awk -v gate='u_queue.g_storage[2].u_regfile.u_read_gate.u_icg' -v pin=SE -v value=0 \
+		-f tests/cases/memory_gate_pin_tied.awk $< > $(MEMORY_CLOCK_BAD)/test_enable_low.v
+	@if $(call memory_clocks,$(MEMORY_CLOCK_BAD)/test_enable_low.v,$(MEMORY_CLOCK_BAD)/test_enable_low.log); then \
+		echo "memory clock check passed a gate whose test enable is tied low"; exit 1; fi
+	@grep -E '^FAIL |^memory clocks:' $(MEMORY_CLOCK_BAD)/test_enable_low.log
+	@grep -q '^FAIL u_queue.g_storage\[2\].u_regfile.u_macro rclk: .*gate closed with scan_en high' \
+		$(MEMORY_CLOCK_BAD)/test_enable_low.log
+	@grep -q '^memory clocks: 10 passed, 1 failed, 11 clock pins of 7 macros' $(MEMORY_CLOCK_BAD)/test_enable_low.log
+	@grep -q '^MEMORY CLOCKS FAIL$$' $(MEMORY_CLOCK_BAD)/test_enable_low.log
+	@echo "memory clock check rejects a read gate with its test enable tied low as expected"
+
+# Without the idle phase, a gate held open would pass the shift. The check
+# must fail when the template SRAM's gate has its enable tied high.
+memory-clocks-idle-bad: $(SLICE_FINAL)/export_slice.v $(SIM_CELL_MODELS)
+	@mkdir -p $(MEMORY_CLOCK_BAD)
+	@awk -v gate='u_templates.u_memory.u_clock_gate.u_icg' -v pin=ENA -v value=1 \
+		-f tests/cases/memory_gate_pin_tied.awk $< > $(MEMORY_CLOCK_BAD)/enable_high.v
+	@if $(call memory_clocks,$(MEMORY_CLOCK_BAD)/enable_high.v,$(MEMORY_CLOCK_BAD)/enable_high.log); then \
+		echo "memory clock check passed a gate whose enable is tied high"; exit 1; fi
+	@grep -E '^FAIL |^memory clocks:' $(MEMORY_CLOCK_BAD)/enable_high.log
+	@grep -q '^FAIL u_templates.u_memory.u_memory clk: .*: gate open in idle$$' $(MEMORY_CLOCK_BAD)/enable_high.log
+	@grep -q '^memory clocks: 10 passed, 1 failed, 11 clock pins of 7 macros' $(MEMORY_CLOCK_BAD)/enable_high.log
+	@grep -q '^MEMORY CLOCKS FAIL$$' $(MEMORY_CLOCK_BAD)/enable_high.log
+	@echo "memory clock check rejects the template SRAM's gate with its enable tied high as expected"
+
 # Four-state reset check of the RTL with Poppy: no control output unknown
 # after both resets. reset-x-bad shows the check failing on a corrupted output.
 RESET_SIM := build/flow_exporter/sim
