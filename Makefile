@@ -295,9 +295,19 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OPTIONS ?=
 signoff: all own-checks
-	signoff run signoff/export_slice.toml $(SIGNOFF_OPTIONS)
-	signoff run signoff/flow_exporter.toml $(SIGNOFF_OPTIONS)
+	$(MAKE) signoff-runs
 	$(MAKE) power-breakdown power-breakdown-bad
+
+# Both grades of each level judge one layout. Each top reads its grade's
+# slice run, so the slices go first; with -j2 the two grades run side by side.
+SIGNOFF_SLICES := export_slice export_slice_1100
+SIGNOFF_TOPS := flow_exporter flow_exporter_1100
+.PHONY: signoff-runs $(foreach config,$(SIGNOFF_SLICES) $(SIGNOFF_TOPS),signoff-$(config))
+signoff-runs: $(foreach config,$(SIGNOFF_SLICES) $(SIGNOFF_TOPS),signoff-$(config))
+$(foreach config,$(SIGNOFF_SLICES) $(SIGNOFF_TOPS),signoff-$(config)):
+	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_OPTIONS)
+signoff-flow_exporter: signoff-export_slice
+signoff-flow_exporter_1100: signoff-export_slice_1100
 
 # Power of each level by group, unit and clock gate, from its sign-off run
 POWER_RUN_export_slice ?= build/signoff/export_slice
