@@ -194,6 +194,45 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
+# Port timing table of the integration notes, from the top's views of both
+# grades
+PORT_TABLE_VIEWS := $(foreach folder,$(TOP_VIEWS_DIR) $(TOP_VIEWS_DIR_1100),$(folder)/flow_exporter.func.sdc \
+	$(foreach corner,slow typical fast,$(folder)/flow_exporter_$(corner).lib))
+port_table = $(PYTHON_EXE) scripts/port_timing_table.py $(1) $(TOP_VIEWS_DIR_1100)
+
+.PHONY: port-table port-table-check port-table-bad
+port-table: $(PORT_TABLE_VIEWS)
+	$(call port_table,$(TOP_VIEWS_DIR)) --update doc/integration.rst
+
+port-table-check: $(PORT_TABLE_VIEWS)
+	$(call port_table,$(TOP_VIEWS_DIR)) --check doc/integration.rst
+
+# The check must fail at the changed row of a changed copy of the notes, at
+# the record inputs' row when a slow view raises a record input's setup, and
+# on an arc that it does not read.
+PORT_TABLE_BAD := build/cases/port_table
+PORT_TABLE_EXPECT_changed_row := "row 'Export bus, latest' .*differs"
+PORT_TABLE_EXPECT_setup_raised := "row 'Record inputs, latest arrival' (1.0 GHz) differs"
+PORT_TABLE_EXPECT_hold_renamed := "rec0_valid has an unread arc removal_rising"
+port_table_bad = if $(call port_table,$(1)) --check $(2) > $(PORT_TABLE_BAD)/$(3).txt; then \
+		echo "port table check passed the $(3) case"; exit 1; fi; \
+	cat $(PORT_TABLE_BAD)/$(3).txt; grep -q $(PORT_TABLE_EXPECT_$(3)) $(PORT_TABLE_BAD)/$(3).txt
+
+port-table-bad: $(PORT_TABLE_VIEWS)
+	rm -rf $(PORT_TABLE_BAD) && mkdir -p $(PORT_TABLE_BAD)/setup_raised $(PORT_TABLE_BAD)/hold_renamed
+	sed -f tests/cases/port_table_changed.sed doc/integration.rst > $(PORT_TABLE_BAD)/integration.rst
+	$(call port_table_bad,$(TOP_VIEWS_DIR),$(PORT_TABLE_BAD)/integration.rst,changed_row)
+	for case in setup_raised hold_renamed; do \
+		ln -s $(abspath $(TOP_VIEWS_DIR))/flow_exporter{.func.sdc,_typical.lib,_fast.lib} $(PORT_TABLE_BAD)/$$case/; done
+	awk -f tests/cases/port_view_setup_raised.awk $(TOP_VIEWS_DIR)/flow_exporter_slow.lib \
+		> $(PORT_TABLE_BAD)/setup_raised/flow_exporter_slow.lib
+	sed -f tests/cases/port_view_hold_renamed.sed $(TOP_VIEWS_DIR)/flow_exporter_slow.lib \
+		> $(PORT_TABLE_BAD)/hold_renamed/flow_exporter_slow.lib
+	$(call port_table_bad,$(PORT_TABLE_BAD)/setup_raised,doc/integration.rst,setup_raised)
+	grep -q '^  views: *Record inputs, latest arrival *1.0 GHz 470.0 ps ' $(PORT_TABLE_BAD)/setup_raised.txt
+	$(call port_table_bad,$(PORT_TABLE_BAD)/hold_renamed,doc/integration.rst,hold_renamed)
+	echo "port table check rejects the changed notes and both changed views as expected"
+
 # Early sign-off: constraints of each level, and the slice's taps
 SIGNOFF_JOBS ?= 8
 
@@ -290,7 +329,7 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 	memory-m4 memory-m4-bad latency latency-bad cells-eco-export_slice cells-eco-flow_exporter equiv-eco \
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
 	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad \
-	memory-clocks-shift memory-clocks-shift-bad memory-clocks-idle-bad
+	memory-clocks-shift memory-clocks-shift-bad memory-clocks-idle-bad port-table-check port-table-bad
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OPTIONS ?=
