@@ -181,7 +181,9 @@ handoff-$(1): views-$(1) route-$(1) gds-$(1) build/$(1)/synth/$(1).v build/$(1)/
 	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/handoff/$(1)/
 	cp build/$(1)/views/$(1).lef build/$(1)/views/$(1).func.sdc build/$(1)/views/$(1).shift.sdc build/handoff/$(1)/
 	$$(foreach corner,$$(CORNERS_ALL),cp build/$(1)/views/$(1)_$$(corner).lib build/handoff/$(1)/ && \
+		cp build/$(1)/views_1100/$(1)_$$(corner).lib build/handoff/$(1)/$(1)_1100_$$(corner).lib && \
 		cp build/$(1)/final/$(1).spef build/handoff/$(1)/$(1)_$$(corner).spef &&) true
+	cp build/$(1)/views_1100/$(1).func.sdc build/handoff/$(1)/$(1)_1100.func.sdc
 	tclsh scripts/cell_report.tcl -out build/handoff/$(1)/cells_synthesized.txt build/$(1)/synth/$(1).v > /dev/null
 	tclsh scripts/cell_report.tcl -out build/handoff/$(1)/cells_placed.txt build/$(1)/pnr/5_stitch.v > /dev/null
 	tclsh scripts/cell_report.tcl -out build/handoff/$(1)/cells_routed.txt build/$(1)/pnr/8_drt.v > /dev/null

@@ -1,6 +1,9 @@
 # flow_exporter with the slices' netlists in place, for flat timing only
 
-source [file dirname [info script]]/flow_exporter.func.sdc
+if {![info exists flat_grade_sdc]} {
+    set flat_grade_sdc flow_exporter.func.sdc
+}
+source [file dirname [info script]]/$flat_grade_sdc
 
 # Slice constraints that the top's own do not cover
 # These repeat the slice's memory derates and the bound on its export queue

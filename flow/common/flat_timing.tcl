@@ -5,7 +5,7 @@ source flow/common/flat_design.tcl
 
 # Constraints on the built trees
 set ::clock_tree_built 1
-read_sdc constraints/flat_timing.sdc
+read_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/flat_timing.sdc"}]
 
 # Every net with a driver must carry parasitics, or the figures mean little.
 with_output_to_variable annotation {
