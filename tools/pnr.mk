@@ -185,16 +185,21 @@ FLAT_INPUTS := SLICE_NETLIST=$(SLICE_FINAL)/export_slice.v SLICE_SPEF=$(SLICE_FI
 	TOP_NETLIST=$(TOP_FINAL)/flow_exporter.v TOP_SPEF=$(TOP_FINAL)/flow_exporter.spef
 FLAT_FILES := $(SLICE_FINAL)/export_slice.v $(SLICE_FINAL)/export_slice.spef \
 	$(TOP_FINAL)/flow_exporter.v $(TOP_FINAL)/flow_exporter.spef
-STAMP_flat := $(call stamp,flat,flow/common/platform.tcl flow/common/flat_design.tcl flow/common/flat_timing.tcl constraints/flat_timing.sdc \
+STAMP_flat := $(call stamp,flat,flow/common/platform.tcl flow/common/flat_design.tcl flow/common/flat_timing.tcl $(wildcard constraints/flat_timing*.sdc) \
 	$(wildcard constraints/flow_exporter*.sdc))
 # The log stays when the run fails; the target is a mark of a passing run.
 $(FLAT)/%.pass: $(FLAT_FILES) $(STAMP_flat)
 	$(call pnr_stage,flow_exporter,$(FLAT)/$*,CORNER=$* $(FLAT_INPUTS),flow/common/flat_timing.tcl)
 	@grep -E '^(FLAT|CLOCK) ' $(FLAT)/$*.log
 	@touch $@
+# The same at the 1.1 GHz grade
+$(FLAT)/%_1100.pass: $(FLAT_FILES) $(STAMP_flat)
+	$(call pnr_stage,flow_exporter,$(FLAT)/$*_1100,CORNER=$* FLAT_SDC=constraints/flat_timing_1100.sdc $(FLAT_INPUTS),flow/common/flat_timing.tcl)
+	@grep -E '^(FLAT|CLOCK) ' $(FLAT)/$*_1100.log
+	@touch $@
 
 .PHONY: flat-timing flat-timing-bad
-flat-timing: $(FLAT)/slow.pass $(FLAT)/fast.pass
+flat-timing: $(FLAT)/slow.pass $(FLAT)/fast.pass $(FLAT)/slow_1100.pass $(FLAT)/fast_1100.pass
 
 # One slice without its parasitics must fail the run.
 flat-timing-bad: $(FLAT_FILES)
