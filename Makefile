@@ -285,7 +285,8 @@ test:
 
 test-checks: early-export_slice early-flow_exporter equiv-bad equiv-placed-export_slice celllist celllist-bad \
 	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice check-floorplan-bad \
-	scan-shift-export_slice scan-shift-bad cells-flow_exporter reset-x reset-x-bad latency latency-bad invariants invariants-bad
+	scan-shift-export_slice scan-shift-bad cells-flow_exporter reset-x reset-x-bad latency latency-bad invariants invariants-bad \
+	core-reset-alignment core-reset-alignment-bad
 
 # Supply feed points of the top's bumps
 # The committed list must match the routed layout's M9 straps.
@@ -331,7 +332,8 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 	memory-m4 memory-m4-bad latency latency-bad cells-eco-export_slice cells-eco-flow_exporter equiv-eco \
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
 	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad \
-	memory-clocks-shift memory-clocks-shift-bad memory-clocks-idle-bad port-table-check port-table-bad
+	memory-clocks-shift memory-clocks-shift-bad memory-clocks-idle-bad port-table-check port-table-bad \
+	core-reset-alignment core-reset-alignment-bad
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OPTIONS ?=
