@@ -254,3 +254,36 @@ invariants-bad: $(SIM_CELL_MODELS)
 	@grep -q '^BENCH PASS$$' '$(INVARIANT_SIM)/bad/test=contention.log'
 	@grep -m 1 'INVARIANT FAIL merge_zero_beyond_end ' '$(INVARIANT_SIM)/bad/test=contention.log'
 	@echo "invariant checks reject tests/cases/invariant_merge_whole_word.sed as expected, with the testbench passing"
+
+# Core reset while exp_ready holds a cut message on the export bus, at both
+# core periods. core-reset-alignment-bad shows the check failing on a copy of
+# the RTL whose core reset also clears the export arbiter.
+ALIGNMENT_SIM := build/flow_exporter/sim/core_reset_alignment
+ALIGNMENT_BAD_RTL := $(ALIGNMENT_SIM)/bad/rtl
+ALIGNMENT_PERIODS_NS := 0.909 1.0
+# $(call alignment_run,RTL,LOG,PERIOD_NS)
+alignment_run = $(POPPY) sim --threads $(SIM_THREADS) --seed 1 --top core_reset_alignment_tb $(1) \
+		$(foreach model,$(SIM_CELL_MODELS) $(MACRO_MODELS),-v $(model)) $(RTL_BENCH_SOURCES) \
+		tests/core_reset_alignment/core_reset_alignment_tb.sv +period_ns=$(3) > $(2) 2>&1
+
+.PHONY: core-reset-alignment core-reset-alignment-bad
+core-reset-alignment: $(SIM_CELL_MODELS)
+	@mkdir -p $(ALIGNMENT_SIM)
+	@for period in $(ALIGNMENT_PERIODS_NS); do \
+		log=$(ALIGNMENT_SIM)/alignment_$$period.log; \
+		$(call alignment_run,$(RTL_FILES),$$log,$$period) || { cat $$log; exit 1; }; \
+		grep -q '^CORE RESET ALIGNMENT PASS$$' $$log || { cat $$log; exit 1; }; \
+		echo "$$period ns: $$(grep '^core reset alignment:' $$log)"; done
+
+core-reset-alignment-bad: $(SIM_CELL_MODELS)
+	@rm -rf $(ALIGNMENT_SIM)/bad && mkdir -p $(ALIGNMENT_BAD_RTL)
+	@cp $(RTL_FILES) $(ALIGNMENT_BAD_RTL)/
+	@sed -f tests/cases/core_reset_clears_arbiter.sed rtl/flow_exporter.v > $(ALIGNMENT_BAD_RTL)/flow_exporter.v
+	@if cmp -s rtl/flow_exporter.v $(ALIGNMENT_BAD_RTL)/flow_exporter.v; then \
+		echo "tests/cases/core_reset_clears_arbiter.sed changed nothing"; exit 1; fi
+	@if $(call alignment_run,$(addprefix $(ALIGNMENT_BAD_RTL)/,$(notdir $(RTL_FILES))),$(ALIGNMENT_SIM)/bad/alignment.log,0.909) \
+			&& ! grep -q '^CORE RESET ALIGNMENT FAIL$$' $(ALIGNMENT_SIM)/bad/alignment.log; then \
+		cat $(ALIGNMENT_SIM)/bad/alignment.log; echo "core reset alignment check passed an arbiter that the core reset clears"; exit 1; fi
+	@grep -q '^CORE RESET ALIGNMENT FAIL$$' $(ALIGNMENT_SIM)/bad/alignment.log
+	@grep -m 1 'did not leave before the reset ended' $(ALIGNMENT_SIM)/bad/alignment.log
+	@echo "core reset alignment check rejects tests/cases/core_reset_clears_arbiter.sed as expected"
