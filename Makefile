@@ -247,10 +247,12 @@ early-export_slice: $(SLICE_PLACED)
 early-flow_exporter: build/flow_exporter/synth/flow_exporter.v
 	signoff run signoff/flow_exporter.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early-flow_exporter
 
-# Function: the bench on the RTL, its mutants and coverage
+# Function: the bench on the RTL, its mutants and coverage, and the bench again
+# at the 1.1 GHz core period
 .PHONY: function
 function:
 	signoff run signoff/flow_exporter.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/flow_exporter_1100.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_1100
 
 # Placed-netlist equivalence, scan held off
 .PHONY: equiv-placed equiv-placed-export_slice equiv-placed-flow_exporter
