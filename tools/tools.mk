@@ -24,7 +24,12 @@ SYNTH_LIBS_export_slice ?=
 # The slice stays a black box until its timing view replaces it: then set
 # SYNTH_BLACKBOX_flow_exporter empty and SYNTH_LIBS_flow_exporter to the view.
 SYNTH_SOURCES_flow_exporter ?= $(SYNTH_RTL_DIR)/flow_exporter.v
-SYNTH_SDC_flow_exporter ?= constraints/flow_exporter_1100.func.sdc
+# The top keeps the 1.0 GHz constraints in synthesis: its logic meets 909 ps
+# by the estimate either way (9 ps to spare at 909 ps, 16 ps at 1.0 ns, 16
+# cells apart), and the layout is repaired at 909 ps. Built from the 909 ps
+# netlist, the top came out with 790 more placed cells, over release 1.3's
+# count plus 5%, nearly all of them hold buffers on the record inputs.
+SYNTH_SDC_flow_exporter ?= constraints/flow_exporter.func.sdc
 SYNTH_BLACKBOX_flow_exporter ?= export_slice
 SYNTH_PARAMETERS_flow_exporter ?=
 SYNTH_LIBS_flow_exporter ?=
