@@ -61,3 +61,5 @@ R32,63713a9,export_slice,whole sign-off (release 1.2 RTL in the sources),+63.0,,
 R32,63713a9,flow_exporter,whole sign-off (release 1.2 RTL in the sources),+106.9,,+10.0,,0,175862 (die),baseline of release 1.3: SIGNOFF PASS (29 passed) with --record; 379.27 mW; 49844 placed cells; 7845.0 um2
 R33,c41b0c6,export_slice,release 1.3: whole sign-off and release,+44.7,,+13.0,,0,16354 (die),release 1.3 from a clean checkout with the lock checked: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); 20.09 mW; 34138 placed cells; 5748.2 um2; drop 0.126% / 0.153%
 R33,c41b0c6,flow_exporter,release 1.3: whole sign-off and release,+114.4,,+13.4,,0,175862 (die),release 1.3 from a clean checkout with the lock checked: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); 175.34 mW; 48388 placed cells; 7634.8 um2; drop 0.756% / 0.754%
+R34,679f966,export_slice,release 1.3's layout timed at 909 ps (--only timing),-46.3,-579.7,+13.0,,0,16354 (die),1.1 GHz configurations on the R33 build: 52 of 18070 endpoints fail setup; layout rebuilt from c41b0c6 with matching hashes
+R34,679f966,flow_exporter,release 1.3's layout timed at 909 ps (--only timing),+23.4,,+13.4,,0,175862 (die),own paths pass; the slices' minimum period from their view fails by 46.3 ps (8 of 8)
