@@ -23,9 +23,11 @@ Layout           ``<level>.gds`` (memories as black boxes), ``<level>.def``
 Abstract         ``<level>.lef``, with the signal pins, the supply pins and the
                  obstructions
 Timing           ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+                 at 1.0 GHz, and ``<level>_1100_slow.lib`` and so on at 1.1 GHz
 Netlist          ``<level>.v``, the final netlist with the scan chains stitched
 Parasitics       ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
-Constraints      ``<level>.func.sdc`` and ``<level>.shift.sdc``
+Constraints      ``<level>.func.sdc`` and ``<level>.shift.sdc``, and
+                 ``<level>_1100.func.sdc`` for the 1.1 GHz grade
 Cell reports     ``cells_synthesized.txt``, ``cells_placed.txt``, ``cells_routed.txt``,
                  ``cells_eco.txt`` and ``cells_final.txt``
 ================ ===================================================================
@@ -40,6 +42,15 @@ the sign-off also reads at every corner, so the three parasitics files are
 the same extraction. The constraint files are the project's constraints as
 the layout resolves them: each port budget names the register that the
 budget counts from, so the files need no helper script.
+
+From release 1.4 one layout of each level is sold in two speed grades:
+``clk_core`` at 1.0 GHz and at 1.1 GHz (909 ps), with ``clk_inj``, the
+port delays in ns and the scan shift the same in both. The layout is built
+and repaired for 1.1 GHz. Each grade has its own functional constraints
+and timing views, written from the same layout and parasitics. The views of
+the two grades differ only in rounding, since a view's arcs do not depend
+on the period, but each carries its grade's clock in the constraints that
+go with it. The shift constraints serve both grades.
 
 Release 1.2 changes only the inactivity timeout, which counts ticks of
 1,024 core cycles (interface specification, section "Inactivity timeout").
