@@ -289,9 +289,11 @@ it. Bench runs are named by their ``+test=`` argument; the bench is
        nor by the equivalence runs that hold scan off.
      - document
      - The plan says that both resets must follow a scan session.
-     - not tested: the bench never raises ``scan_en``. The synthesized
-       netlist's equivalence run, which leaves ``scan_en`` free, compares
-       the gates' test enables
+     - from release 1.4, ``make memory-clocks-shift``: with ``scan_en``
+       high every one of the 11 memory clock pins of the final slice
+       netlist toggles on each shift cycle, and none while reset holds the
+       enables low; ``make memory-clocks-shift-bad`` fails with one gate's
+       test enable tied low. The bench still never raises ``scan_en``
    * - G4
      - A reset in mid-traffic, a write in the first reset cycle and X on the
        enables at power-on. A write in the first reset cycle still gets its
@@ -359,8 +361,9 @@ it. Bench runs are named by their ``+test=`` argument; the bench is
      - An assertion in each wrapper that the macro's clock rises only in a
        cycle with its enable or ``scan_en`` high.
      - the template gate's enable tied to 1 fails the ``workload`` run on
-       ``clock_only_when_enabled``. A mutant that ties ``scan_en`` low on
-       the gates stays unseen (G3)
+       ``clock_only_when_enabled``. A gate's test enable tied low is seen
+       by ``make memory-clocks-shift`` from release 1.4 (G3), not by the
+       bench
    * - G12
      - The plan had no RTL freeze entry for the change and did not name the
        memory clocks among the gated ones.
@@ -388,3 +391,13 @@ every port traced at every edge: the traces were the same byte for byte.
 Of seven mutants of the gate enables, the four that narrow an enable failed
 every run and the three that widen one passed every run, which led to the
 wrappers' assertions (G11).
+
+Release 1.4 adds a 1.1 GHz speed grade of the same RTL and changes no RTL
+file, so it has no review of its own. Its one new finding is in the
+testbench: at a 909 ps core period the locked bench's ``core_reset`` run
+counts two messages that were already queued on the export bus as if the
+reset had sent them twice (run R34). The design sends them whole and once,
+as the interface specification's section "Resets" requires, and ``make
+core-reset-alignment`` rebuilds that state at both core periods. The run
+stands open at the 1.1 GHz grade in ``tb/pending`` until a corrected bench
+is locked.
