@@ -395,8 +395,8 @@ wrappers' assertions (G11).
 Release 1.4 adds a 1.1 GHz speed grade of the same RTL and changes no RTL
 file, so it has no review of its own. Its one new finding is in the
 testbench: at a 909 ps core period the locked bench's ``core_reset`` run
-counts two messages that were already queued on the export bus as if the
-reset had sent them twice (run R34). The design sends them whole and once,
+counts two earlier messages, still held on the export bus when it stops
+the bus, among the eight that it queues for the reset (run R34). The design sends them whole and once,
 as the interface specification's section "Resets" requires, and ``make
 core-reset-alignment`` rebuilds that state at both core periods. The run
 stands open at the 1.1 GHz grade in ``tb/pending`` until a corrected bench
