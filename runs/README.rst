@@ -47,3 +47,4 @@ Records
 * ``R32_power_baseline.rst``: release 1.2's RTL in the sources, built as before, its power broken down, and release 1.2 rebuilt from its commit
 * ``R33_release_1_3.rst``: release 1.3, memory clock gates and the flow's closure, both levels at SIGNOFF PASS with the goals met
 * ``R34_grade_baseline.rst``: release 1.3 timed at 909 ps, rebuilt from its commit, and the cause of the core reset run that fails at 909 ps
+* ``R35_grade_development.rst``: development builds for the 1.1 GHz grade, and why the top keeps its 1.0 GHz synthesis

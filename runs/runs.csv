@@ -63,3 +63,7 @@ R33,c41b0c6,export_slice,release 1.3: whole sign-off and release,+44.7,,+13.0,,0
 R33,c41b0c6,flow_exporter,release 1.3: whole sign-off and release,+114.4,,+13.4,,0,175862 (die),release 1.3 from a clean checkout with the lock checked: SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); 175.34 mW; 48388 placed cells; 7634.8 um2; drop 0.756% / 0.754%
 R34,679f966,export_slice,release 1.3's layout timed at 909 ps (--only timing),-46.3,-579.7,+13.0,,0,16354 (die),1.1 GHz configurations on the R33 build: 52 of 18070 endpoints fail setup; layout rebuilt from c41b0c6 with matching hashes
 R34,679f966,flow_exporter,release 1.3's layout timed at 909 ps (--only timing),+23.4,,+13.4,,0,175862 (die),own paths pass; the slices' minimum period from their view fails by 46.3 ps (8 of 8)
+R35,2fa95fb,export_slice,development build at 909 ps (dev1),+31.6,,+13.1,,0,16354 (die),1.0 GHz: +122.6 ps and 20.26 mW; 34364 placed cells; 5808.7 um2; SLVT 6.3%
+R35,2fa95fb,flow_exporter,development build at 909 ps (dev1),+51.3,,+13.1,,0,175862 (die),51329 placed cells over the goal of 50807; 6647 hold buffers
+R35,760c617,flow_exporter,top synthesized at 1.0 GHz and laid out at 909 ps (X1),+13.5,,+13.4,,0,175862 (die),50539 placed cells; 7839.5 um2; kept for the release
+R35,760c617,flow_exporter,top synthesized and laid out at 1.0 GHz (X2),+26.6,,+6.8,,0,175862 (die),hold short of the goal at a slice's scan input; 50317 placed cells
