@@ -517,6 +517,14 @@ report shows the next stage's slack to pay for it, and the template
 gate one buffer deeper in the tree. Every exception and uncertainty stays
 as the specification gives it at both grades.
 
+Built for 909 ps, the slice met the grade at once with 6.3% SLVT logic,
+so the later steps were not needed (R35). The top's synthesis gives the
+same logic at either period, and built from the 909 ps netlist it came out
+790 placed cells over the one built from the 1.0 GHz netlist, nearly all
+of them hold buffers on the record inputs, whose count moves by some 15%
+between such builds. The top is therefore synthesized with the 1.0 GHz
+constraints and laid out against 909 ps, like the slice.
+
 Power recovery
 --------------
 
