@@ -86,14 +86,15 @@ sign-off measures it (mean over the top's registers):
 ============ ======== ========== ========== ==========
 Clock        Period   SS         TT         FF
 ============ ======== ========== ========== ==========
-``clk_core`` 1000 ps  434.5 ps   316.2 ps   250.6 ps
-``clk_inj``  1280 ps  382.5 ps   279.3 ps   221.5 ps
+``clk_core`` 1000 ps  414.4 ps   302.9 ps   240.4 ps
+``clk_core`` 909 ps   414.4 ps   302.9 ps   240.4 ps
+``clk_inj``  1280 ps  380.8 ps   277.5 ps   221.4 ps
 ============ ======== ========== ========== ==========
 
 Over the slices' registers as well, flat timing reads ``clk_core`` from
-371.0 to 464.9 ps at SS and from 214.2 to 278.7 ps at FF, and ``clk_inj``
-from 355.6 to 394.5 ps at SS and from 203.4 to 228.6 ps at FF (release 1.3,
-run R33). Inside each slice the memories' clocks run through their own
+351.7 to 447.4 ps at SS and from 205.0 to 270.6 ps at FF, and ``clk_inj``
+from 340.4 to 395.6 ps at SS and from 187.4 to 239.6 ps at FF (release 1.4,
+run R36). Both grades have the same tree. Inside each slice the memories' clocks run through their own
 clock gates, enabled only in the cycles that read or write.
 
 Port timing
@@ -155,10 +156,10 @@ skew allowance. Launched from such a register, a record input is held by
 the macro's own hold buffers at a minimum input delay of 0 ps, as the
 specification sets it: at FF each bit needs about 49 ps of data delay from
 its pin, and most of the top's hold buffers stand in front of the
-ingress registers (run R17; 4,066 in all in release 1.3). The ingress
+ingress registers (run R17; 6,016 in all in release 1.4). The ingress
 registers are clocked ahead of the mean for the same reason, from release
-1.3 two buffer levels of the tree early (port skew 22.8 ps at SS, limit
-50 ps). If the flow cache can guarantee a minimum delay (its register's
+1.3 two buffer levels of the tree early (port skew 33.0 ps at SS in
+release 1.4, limit 50 ps). If the flow cache can guarantee a minimum delay (its register's
 clock-to-output and the wire to the macro), each 10 ps of it would let
 about 800 of those buffers go in a later build.
 
@@ -179,16 +180,17 @@ every 2.16 um along those straps under each pad.
 the sign-off configuration.
 
 The static drop allowed on each rail is 3%, shared as 2% from the bumps to
-the slices' M6 pins and 1% inside each slice. The sign-off measured 0.756%
-(VDD) and 0.754% (VSS) at the top and 0.126% and 0.153% in the slice in
-release 1.3 (R33). Release 1.2, whose slices drew more than twice as much,
+the slices' M6 pins and 1% inside each slice. The sign-off measured 0.762%
+(VDD) and 0.760% (VSS) at the top and 0.126% and 0.132% in the slice in
+release 1.4 at 1.0 GHz (R36), and at most 0.772% and 0.145% at 1.1 GHz. Release 1.2, whose slices drew more than twice as much,
 measured 1.71% and 1.70% at the top and 0.424% and 0.403% in the slice
 (R31).
 
-In the sustained workload of the testbench the macro draws 175.3 mW at TT
-in release 1.3 (R33), of which 160.7 mW are the eight slices (20.1 mW each,
-15.5 mW of that in their memories, 12.5 mW of it the specification's fixed
-estimates) and 14.6 mW the top's own logic. Release 1.2 drew 378.3 mW.
+In the sustained workload of the testbench the macro draws 177.1 mW at TT
+at 1.0 GHz in release 1.4 (R36), of which 162.1 mW are the eight slices
+(20.3 mW each, 15.5 mW of that in their memories, 12.5 mW of it the
+specification's fixed estimates) and 15.0 mW the top's own logic. At 1.1
+GHz it draws 179.3 mW. Release 1.3 drew 175.3 mW and release 1.2 378.3 mW.
 The memories' power is the specification's estimate and what their Liberty
 charges, mostly on their clock pins, so the total is an estimate. The
 activity is the workload run's (198.5 Gb/s of export).

@@ -48,3 +48,4 @@ Records
 * ``R33_release_1_3.rst``: release 1.3, memory clock gates and the flow's closure, both levels at SIGNOFF PASS with the goals met
 * ``R34_grade_baseline.rst``: release 1.3 timed at 909 ps, rebuilt from its commit, and the cause of the core reset run that fails at 909 ps
 * ``R35_grade_development.rst``: development builds for the 1.1 GHz grade, and why the top keeps its 1.0 GHz synthesis
+* ``R36_release_1_4.rst``: release 1.4, one layout of each level at 1.0 GHz (SIGNOFF PASS) and 1.1 GHz (open on the locked bench's core_reset run)

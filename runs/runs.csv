@@ -67,3 +67,5 @@ R35,2fa95fb,export_slice,development build at 909 ps (dev1),+31.6,,+13.1,,0,1635
 R35,2fa95fb,flow_exporter,development build at 909 ps (dev1),+51.3,,+13.1,,0,175862 (die),51329 placed cells over the goal of 50807; 6647 hold buffers
 R35,760c617,flow_exporter,top synthesized at 1.0 GHz and laid out at 909 ps (X1),+13.5,,+13.4,,0,175862 (die),50539 placed cells; 7839.5 um2; kept for the release
 R35,760c617,flow_exporter,top synthesized and laid out at 1.0 GHz (X2),+26.6,,+6.8,,0,175862 (die),hold short of the goal at a slice's scan input; 50317 placed cells
+R36,da58e56,export_slice,release 1.4: whole sign-off and release at both grades,+122.6 / +31.6,,+13.1,,0,16354 (die),1.0 GHz SIGNOFF PASS (29) and --release PASS (30); 1.1 GHz OPEN (24 passed) and --release FAIL only on the tb/pending rows of the core_reset run; 20.26 mW (20.52 at 909 ps); 34364 placed cells; 5808.7 um2
+R36,da58e56,flow_exporter,release 1.4: whole sign-off and release at both grades,+104.5 / +13.5,,+13.4,,0,175862 (die),1.0 GHz SIGNOFF PASS (29) and --release PASS (30); 1.1 GHz OPEN (24 passed) and --release FAIL only on the tb/pending rows and levels; 177.11 mW (179.28 at 909 ps); 50539 placed cells; 7839.5 um2
