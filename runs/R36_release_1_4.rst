@@ -147,4 +147,5 @@ What failed or went unchecked
   between builds (R35) is larger than that.
 * CI from a fresh clone of 862a6b4 (this release's sources with the
   records of R34 and R35), with an empty HOME, passed in 17.1 minutes
-  beside the release build.
+  beside the release build, and from a fresh clone of 3478568 (these
+  records) in 13.7 minutes alone.
