@@ -1474,7 +1474,10 @@ module flow_exporter_tb;
     stream_word first_record;
     stream_word part0;
     stream_word part1;
+    stream_word queued_records [SLICES];
     int queued;
+    int idle;
+    realtime start;
     power_on();
     configure_all(0);
     wait_all_idle();
@@ -1516,9 +1519,22 @@ module flow_exporter_tb;
       send_flush(i / COLLECTORS, i % COLLECTORS);
     settle();
     wait_core(1000);
+
+    // The traffic before the flushes can leave more than a microsecond of messages queued
+    // for the export bus. Wait for the bus to empty before exp_ready falls, so the eight
+    // messages below are the only ones the reset finds queued.
+    idle = 0;
+    start = $realtime;
+    while (idle < 300 && $realtime - start < 20000.0) begin
+      @(negedge clk_inj);
+      idle = exp_valid === 1'b1 ? 0 : idle + 1;
+    end
+    if (idle < 300)
+      board.fail("core_reset: export bus still busy 20 us after the flushes");
     ready_mode = READY_LOW;
     for (int slice = 0; slice < SLICES; slice++) begin
-      send_record(0, slice, 0, collector_template[slice*COLLECTORS]);
+      queued_records[slice] = record_word(0, slice, 0, collector_template[slice*COLLECTORS]);
+      send(0, queued_records[slice]);
       send_flush(slice, 0);
     end
     wait_all_idle();
@@ -1544,6 +1560,10 @@ module flow_exporter_tb;
     if (board.messages != queued)
       board.fail($sformatf("core_reset: %0d of %0d messages queued before a core reset left before it ended",
                            SLICES - (queued - board.messages), SLICES));
+    foreach (queued_records[slice])
+      if (!board.seen_time.exists(scoreboard::key(0, queued_records[slice].serial)))
+        board.fail($sformatf("core_reset: the message of collector %0d.0 queued before the core reset did not leave before it ended",
+                             slice));
     foreach (first_words[i])
       if (first_words[i].cycle != core_ready_cycle)
         board.fail($sformatf("core_reset: word of stream %0d accepted %0d cycles after ready rose",
