@@ -122,11 +122,11 @@ check-floorplan-bad-flow_exporter: $(TOP_PLACED) $(SLICE_LEF)
 # Layout pictures, in um a pixel
 IMAGE_RES_export_slice := 0.2
 IMAGE_RES_flow_exporter := 0.6
-build/%/pnr/placed.png: build/%/pnr/5_stitch.def
+build/%/pnr/placed.png: build/%/pnr/5_stitch.def scripts/layout_image.tcl
 	DEF=$< PNG=$@ RES=$(IMAGE_RES_$*) $(if $(filter flow_exporter,$*),EXTRA_LEF=$(SLICE_LEF)) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/layout_image.tcl > $@.log 2>&1
 define routed_image_rules
-build/$(1)/final/routed.png: build/$(1)/final/$(1).def
+build/$(1)/final/routed.png: build/$(1)/final/$(1).def scripts/layout_image.tcl
 	DEF=$$< PNG=$$@ RES=$(IMAGE_RES_$(1)) $(if $(filter flow_exporter,$(1)),EXTRA_LEF=$(SLICE_LEF)) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/layout_image.tcl > $$@.log 2>&1
 endef
@@ -138,11 +138,20 @@ LANDING_AT ?= 106.236 135.072
 build/export_slice/final/landing.png: build/export_slice/final/export_slice.gds build/export_slice/final/export_slice.def
 	$(PYTHON_EXE) scripts/landing_picture.py $^ $(MEMORY_LEFS) --at $(LANDING_AT) --out $@
 
-# The committed pictures of each level, placed and routed
+# Density picture of each level's final GDS, the slices' contents included,
+# with the supply straps faint, in pixels across
+IMAGE_WIDTH_export_slice := 450
+IMAGE_WIDTH_flow_exporter := 900
+build/%/final/layout.png: build/%/final/%.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< --out $@ --width $(IMAGE_WIDTH_$*) > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+# The committed pictures of each level: placed and routed from the DEF, with
+# the supply nets hidden, and the final GDS's density picture
 .PHONY: images
-images: $(foreach level,$(LEVELS),build/$(level)/pnr/placed.png build/$(level)/final/routed.png)
+images: $(foreach level,$(LEVELS),build/$(level)/pnr/placed.png build/$(level)/final/routed.png build/$(level)/final/layout.png)
 	$(foreach level,$(LEVELS),cp build/$(level)/pnr/placed.png doc/images/$(level)_placed.png && \
-		cp build/$(level)/final/routed.png doc/images/$(level)_routed.png &&) true
+		cp build/$(level)/final/routed.png doc/images/$(level)_routed.png && \
+		cp build/$(level)/final/layout.png doc/images/$(level)_layout.png &&) true
 
 # Final GDS
 # The routed DEF is streamed by KLayout with the cells' own layouts. The
