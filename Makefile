@@ -397,7 +397,7 @@ power-breakdown-bad:
 RELEASE_DIR ?= build/releases
 RELEASE_JOBS ?= 2
 
-.PHONY: release-1.1 release-1.2 release-1.3 release-check-bad
+.PHONY: release-1.1 release-1.2 release-1.3 release-1.4 release-check-bad
 release-1.1:
 	scripts/build_release.sh 267a904 $(RELEASE_DIR)/1.1 --check releases/release_1_1.sha256 -j $(RELEASE_JOBS) all
 
@@ -410,6 +410,10 @@ release-1.2:
 # Release 1.3 was built with eight router threads, as here.
 release-1.3:
 	scripts/build_release.sh c41b0c6 $(RELEASE_DIR)/1.3 --check releases/release_1_3.sha256 -j $(RELEASE_JOBS) all PNR_THREADS=8
+
+# Release 1.4 (R36), with eight router threads, as built there
+release-1.4:
+	scripts/build_release.sh da58e56 $(RELEASE_DIR)/1.4 --check releases/release_1_4.sha256 -j $(RELEASE_JOBS) all PNR_THREADS=8
 
 # A changed hash must fail on a finished release 1.2 build, and for that
 # reason alone rather than a file that can't be read.
