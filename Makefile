@@ -297,7 +297,21 @@ test:
 test-checks: early-export_slice early-flow_exporter equiv-bad equiv-placed-export_slice celllist celllist-bad \
 	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice check-floorplan-bad \
 	scan-shift-export_slice scan-shift-bad cells-flow_exporter reset-x reset-x-bad latency latency-bad invariants invariants-bad \
-	core-reset-alignment core-reset-alignment-bad
+	core-reset-alignment core-reset-alignment-bad core-reset-bench-bad core-reset-seeds-bad
+
+# The seed summary must fail a run that ended in BENCH FAIL: the core_reset
+# run on the RTL copy that loses a queued message, given as seed 1.
+SEEDS_BAD := build/flow_exporter/sim/core_reset_seeds_bad
+.PHONY: core-reset-seeds-bad
+core-reset-seeds-bad: core-reset-bench-bad
+	@rm -rf $(SEEDS_BAD) && mkdir -p $(SEEDS_BAD)
+	@{ cat $(CORE_RESET_BENCH)/core_reset_loses_message/core_reset.log; echo "simulator exit status 0"; } \
+		> $(SEEDS_BAD)/period_0.909_seed_1.log
+	@if python3 scripts/seed_summary.py --runs 1 $(SEEDS_BAD)/period_0.909_seed_1.log > $(SEEDS_BAD)/summary.txt; then \
+		cat $(SEEDS_BAD)/summary.txt; echo "seed summary passed a failing run"; exit 1; fi
+	@grep -q '^  FAIL seed 1: .*core_reset: 7 of 8 messages queued' $(SEEDS_BAD)/summary.txt
+	@grep -q '^SEEDS FAIL$$' $(SEEDS_BAD)/summary.txt
+	@echo "seed summary fails a BENCH FAIL run as expected"
 
 # Supply feed points of the top's bumps
 # The committed list must match the routed layout's M9 straps.
@@ -344,7 +358,7 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
 	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad \
 	memory-clocks-shift memory-clocks-shift-bad memory-clocks-idle-bad port-table-check port-table-bad \
-	core-reset-alignment core-reset-alignment-bad
+	core-reset-alignment core-reset-alignment-bad core-reset-bench-bad core-reset-seeds-bad
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OPTIONS ?=
