@@ -287,3 +287,54 @@ core-reset-alignment-bad: $(SIM_CELL_MODELS)
 	@grep -q '^CORE RESET ALIGNMENT FAIL$$' $(ALIGNMENT_SIM)/bad/alignment.log
 	@grep -m 1 'did not leave before the reset ended' $(ALIGNMENT_SIM)/bad/alignment.log
 	@echo "core reset alignment check rejects tests/cases/core_reset_clears_arbiter.sed as expected"
+
+# The locked testbench's core_reset run on bad copies of the RTL, at the
+# 1.1 GHz grade's core period. Each copy must end in BENCH FAIL on the check
+# named: core_reset_clears_arbiter.sed, whose core reset also clears the
+# export arbiter, and core_reset_loses_message.sed, whose core reset loses
+# one message committed in an export queue before it.
+CORE_RESET_BENCH := build/flow_exporter/sim/core_reset_bench
+CORE_RESET_BENCH_PERIOD_NS := 0.909
+# $(call core_reset_bench_bad,CASE,CHECK): CASE.sed edits rtl/flow_exporter.v
+# in a copy of the RTL, and CHECK is a pattern of the failure that must be seen
+core_reset_bench_bad = rm -rf $(CORE_RESET_BENCH)/$(1) && mkdir -p $(CORE_RESET_BENCH)/$(1)/rtl && \
+	cp $(RTL_FILES) $(CORE_RESET_BENCH)/$(1)/rtl/ && \
+	sed -f tests/cases/$(1).sed rtl/flow_exporter.v > $(CORE_RESET_BENCH)/$(1)/rtl/flow_exporter.v && \
+	if cmp -s rtl/flow_exporter.v $(CORE_RESET_BENCH)/$(1)/rtl/flow_exporter.v; then \
+		echo "tests/cases/$(1).sed changed nothing"; exit 1; fi && \
+	log=$(CORE_RESET_BENCH)/$(1)/core_reset.log && \
+	if $(POPPY) sim --threads $(SIM_THREADS) --seed 1 --top flow_exporter_tb \
+			$(addprefix $(CORE_RESET_BENCH)/$(1)/rtl/,$(notdir $(RTL_FILES))) \
+			$(foreach model,$(SIM_CELL_MODELS) $(MACRO_MODELS),-v $(model)) $(RTL_BENCH_SOURCES) tb/flow_exporter_tb.sv \
+			+test=core_reset +period_ns=$(CORE_RESET_BENCH_PERIOD_NS) > $$log 2>&1 \
+			&& [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "the core_reset run passed tests/cases/$(1).sed"; exit 1; fi && \
+	grep -q '^BENCH FAIL' $$log && \
+	{ grep -m 1 -E '$(2)' $$log || { tail -n 20 $$log; echo "tests/cases/$(1).sed failed, but not on: $(2)"; exit 1; }; } && \
+	echo "the core_reset run rejects tests/cases/$(1).sed as expected"
+
+.PHONY: core-reset-bench-bad
+core-reset-bench-bad: $(SIM_CELL_MODELS)
+	@$(call core_reset_bench_bad,core_reset_clears_arbiter,ERROR no word offered inside a message while exp_ready is high)
+	@$(call core_reset_bench_bad,core_reset_loses_message,ERROR core_reset: the message of collector [0-9]\.0 queued before the core reset did not leave before it ended)
+
+# The locked testbench's core_reset run at seeds 1 to 40 at both core
+# periods, one log a run, so that make -j runs them side by side. Not in CI:
+# 80 runs of about 15 s each. The summary fails on any run that does not end
+# in BENCH PASS, and on a missing log.
+CORE_RESET_SEEDS := $(shell seq 1 40)
+CORE_RESET_SEED_PERIODS_NS := 0.909 1.0
+CORE_RESET_SEED_SIM := build/flow_exporter/sim/core_reset_seeds
+CORE_RESET_SEED_LOGS := $(foreach period,$(CORE_RESET_SEED_PERIODS_NS),$(foreach seed,$(CORE_RESET_SEEDS),\
+	$(CORE_RESET_SEED_SIM)/period_$(period)_seed_$(seed).log))
+
+$(CORE_RESET_SEED_SIM)/period_%.log: $(SIM_CELL_MODELS)
+	@mkdir -p $(dir $@)
+	@$(call rtl_sim,flow_exporter_tb,tb/flow_exporter_tb.sv) +test=core_reset \
+		+period_ns=$(word 1,$(subst _seed_, ,$*)) +seed=$(word 2,$(subst _seed_, ,$*)) > $@.tmp 2>&1; \
+		echo "simulator exit status $$?" >> $@.tmp; mv $@.tmp $@
+
+.PHONY: core-reset-seeds
+core-reset-seeds: $(CORE_RESET_SEED_LOGS)
+	@python3 scripts/seed_summary.py --runs $(words $(CORE_RESET_SEED_LOGS)) $(CORE_RESET_SEED_LOGS) \
+		| tee $(CORE_RESET_SEED_SIM)/summary.txt; exit $${PIPESTATUS[0]}
