@@ -142,8 +142,11 @@ build/export_slice/final/landing.png: build/export_slice/final/export_slice.gds 
 # with the supply straps faint, in pixels across
 IMAGE_WIDTH_export_slice := 450
 IMAGE_WIDTH_flow_exporter := 900
-build/%/final/layout.png: build/%/final/%.gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< --out $@ --width $(IMAGE_WIDTH_$*) > $@.log 2>&1 || { cat $@.log; exit 1; }
+define layout_picture_rules
+build/$(1)/final/layout.png: build/$(1)/final/$(1).gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $$< --out $$@ --width $(IMAGE_WIDTH_$(1)) > $$@.log 2>&1 || { cat $$@.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_picture_rules,$(level))))
 
 # The committed pictures of each level: placed and routed from the DEF, with
 # the supply nets hidden, and the final GDS's density picture
