@@ -49,3 +49,4 @@ Records
 * ``R34_grade_baseline.rst``: release 1.3 timed at 909 ps, rebuilt from its commit, and the cause of the core reset run that fails at 909 ps
 * ``R35_grade_development.rst``: development builds for the 1.1 GHz grade, and why the top keeps its 1.0 GHz synthesis
 * ``R36_release_1_4.rst``: release 1.4, one layout of each level at 1.0 GHz (SIGNOFF PASS) and 1.1 GHz (open on the locked bench's core_reset run)
+* ``R37_release_1_4_1.rst``: release 1.4.1, release 1.4's layout at SIGNOFF PASS in all four configurations on the corrected core reset testbench

@@ -69,3 +69,5 @@ R35,760c617,flow_exporter,top synthesized at 1.0 GHz and laid out at 909 ps (X1)
 R35,760c617,flow_exporter,top synthesized and laid out at 1.0 GHz (X2),+26.6,,+6.8,,0,175862 (die),hold short of the goal at a slice's scan input; 50317 placed cells
 R36,da58e56,export_slice,release 1.4: whole sign-off and release at both grades,+122.6 / +31.6,,+13.1,,0,16354 (die),1.0 GHz SIGNOFF PASS (29) and --release PASS (30); 1.1 GHz OPEN (24 passed) and --release FAIL only on the tb/pending rows of the core_reset run; 20.26 mW (20.52 at 909 ps); 34364 placed cells; 5808.7 um2
 R36,da58e56,flow_exporter,release 1.4: whole sign-off and release at both grades,+104.5 / +13.5,,+13.4,,0,175862 (die),1.0 GHz SIGNOFF PASS (29) and --release PASS (30); 1.1 GHz OPEN (24 passed) and --release FAIL only on the tb/pending rows and levels; 177.11 mW (179.28 at 909 ps); 50539 placed cells; 7839.5 um2
+R37,c4f3183,export_slice,release 1.4.1: whole sign-off and release at both grades on the corrected bench,+122.6 / +31.6,,+13.1,,0,16354 (die),SIGNOFF PASS whole (29 and 28) and --release (30 and 29) at 1.0 and 1.1 GHz; mutants 28/30 and 17/20 at both grades; layout bytes of release 1.4; 831 hold buffers
+R37,c4f3183,flow_exporter,release 1.4.1: whole sign-off and release at both grades on the corrected bench,+104.5 / +13.5,,+13.4,,0,175862 (die),SIGNOFF PASS whole (29 and 29) and --release (30 and 30) at 1.0 and 1.1 GHz; mutants 28/30 and 18/20 at both grades; layout bytes of release 1.4; 6013 hold buffers
