@@ -122,6 +122,10 @@ check-floorplan-bad-flow_exporter: $(TOP_PLACED) $(SLICE_LEF)
 # Layout pictures, in um a pixel
 IMAGE_RES_export_slice := 0.2
 IMAGE_RES_flow_exporter := 0.6
+# The final GDS's density picture, the slices' contents included, with the
+# supply straps faint, in pixels across
+IMAGE_WIDTH_export_slice := 450
+IMAGE_WIDTH_flow_exporter := 900
 build/%/pnr/placed.png: build/%/pnr/5_stitch.def scripts/layout_image.tcl
 	DEF=$< PNG=$@ RES=$(IMAGE_RES_$*) $(if $(filter flow_exporter,$*),EXTRA_LEF=$(SLICE_LEF)) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/layout_image.tcl > $@.log 2>&1
@@ -129,6 +133,8 @@ define routed_image_rules
 build/$(1)/final/routed.png: build/$(1)/final/$(1).def scripts/layout_image.tcl
 	DEF=$$< PNG=$$@ RES=$(IMAGE_RES_$(1)) $(if $(filter flow_exporter,$(1)),EXTRA_LEF=$(SLICE_LEF)) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/layout_image.tcl > $$@.log 2>&1
+build/$(1)/final/layout.png: build/$(1)/final/$(1).gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $$< --out $$@ --width $(IMAGE_WIDTH_$(1)) > $$@.log 2>&1 || { cat $$@.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_image_rules,$(level))))
 
@@ -137,16 +143,6 @@ $(foreach level,$(LEVELS),$(eval $(call routed_image_rules,$(level))))
 LANDING_AT ?= 106.236 135.072
 build/export_slice/final/landing.png: build/export_slice/final/export_slice.gds build/export_slice/final/export_slice.def
 	$(PYTHON_EXE) scripts/landing_picture.py $^ $(MEMORY_LEFS) --at $(LANDING_AT) --out $@
-
-# Density picture of each level's final GDS, the slices' contents included,
-# with the supply straps faint, in pixels across
-IMAGE_WIDTH_export_slice := 450
-IMAGE_WIDTH_flow_exporter := 900
-define layout_picture_rules
-build/$(1)/final/layout.png: build/$(1)/final/$(1).gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $$< --out $$@ --width $(IMAGE_WIDTH_$(1)) > $$@.log 2>&1 || { cat $$@.log; exit 1; }
-endef
-$(foreach level,$(LEVELS),$(eval $(call layout_picture_rules,$(level))))
 
 # The committed pictures of each level: placed and routed from the DEF, with
 # the supply nets hidden, and the final GDS's density picture
