@@ -183,7 +183,7 @@ gds-flow_exporter: build/flow_exporter/final/flow_exporter.gds
 CORNERS_ALL := slow typical fast
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): views-$(1) route-$(1) gds-$(1) build/$(1)/synth/$(1).v build/$(1)/pnr/5_stitch.v \
+handoff-$(1): views-$(1) sdc-check-$(1) route-$(1) gds-$(1) build/$(1)/synth/$(1).v build/$(1)/pnr/5_stitch.v \
 		build/$(1)/pnr/8_drt.v build/$(1)/pnr/8_1_eco.v
 	rm -rf build/handoff/$(1) && mkdir -p build/handoff/$(1)
 	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/handoff/$(1)/
@@ -203,6 +203,31 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# The exceptions (false and multicycle paths, max and min delays, case values)
+# of each mode's constraints written with the views, against those of the
+# committed file that they stand for, read alone
+sdc_exceptions = $(PYTHON_EXE) scripts/sdc_exceptions.py $(1) $(SDC_REFERENCE)/$(2)
+define sdc_check_rules
+.PHONY: sdc-check-$(1)
+sdc-check-$(1): build/$(1)/views/$(1).func.sdc build/$(1)/views/$(1).shift.sdc build/$(1)/views_1100/$(1).func.sdc \
+		$(SDC_REFERENCE)/$(1).func.sdc $(SDC_REFERENCE)/$(1).shift.sdc $(SDC_REFERENCE)/$(1)_1100.func.sdc
+	$$(call sdc_exceptions,build/$(1)/views/$(1).func.sdc,$(1).func.sdc)
+	$$(call sdc_exceptions,build/$(1)/views/$(1).shift.sdc,$(1).shift.sdc)
+	$$(call sdc_exceptions,build/$(1)/views_1100/$(1).func.sdc,$(1)_1100.func.sdc)
+endef
+$(foreach level,$(LEVELS),$(eval $(call sdc_check_rules,$(level))))
+
+# The check must fail on shift constraints written over the functional ones,
+# at the scan ports' setup false paths.
+.PHONY: sdc-check-bad
+sdc-check-bad: $(SDC_CASES)/shift_over_func.sdc $(SDC_CASES)/shift.sdc
+	if $(PYTHON_EXE) scripts/sdc_exceptions.py $^ > $(SDC_CASES)/bad.txt; then \
+		cat $(SDC_CASES)/bad.txt; echo "SDC exceptions check passed shift constraints read over the functional ones"; exit 1; fi
+	cat $(SDC_CASES)/bad.txt
+	grep -q '^  only in the written file (1x): set_false_path -setup -from @ports:scan_in%5B0%5D ' $(SDC_CASES)/bad.txt
+	grep -q '^  only in the written file (1x): set_false_path -setup -to @ports:scan_out%5B0%5D ' $(SDC_CASES)/bad.txt
+	echo "SDC exceptions check rejects shift constraints read over the functional ones as expected"
 
 # Port timing table of the integration notes, from the top's views of both
 # grades
@@ -296,7 +321,7 @@ test:
 test-checks: early-export_slice early-flow_exporter equiv-bad equiv-placed-export_slice celllist celllist-bad \
 	cells-export_slice cells-placed-export_slice check-place-export_slice check-floorplan-export_slice check-floorplan-bad \
 	scan-shift-export_slice scan-shift-bad cells-flow_exporter reset-x reset-x-bad latency latency-bad invariants invariants-bad \
-	core-reset-alignment core-reset-alignment-bad core-reset-bench-bad core-reset-seeds-bad
+	core-reset-alignment core-reset-alignment-bad core-reset-bench-bad core-reset-seeds-bad sdc-check-bad
 
 # The seed summary must fail a run that ended in BENCH FAIL: the core_reset
 # run on the RTL copy that loses a queued message, given as seed 1.
@@ -357,7 +382,7 @@ own-checks: cells-final-export_slice cells-final-flow_exporter flat-timing flat-
 	cells-placed-flow_exporter check-place-flow_exporter check-floorplan-flow_exporter check-floorplan-bad-flow_exporter \
 	scan-shift-flow_exporter equiv-placed-flow_exporter view-check view-check-bad invariants invariants-bad \
 	memory-clocks-shift memory-clocks-shift-bad memory-clocks-idle-bad port-table-check port-table-bad \
-	core-reset-alignment core-reset-alignment-bad core-reset-bench-bad core-reset-seeds-bad
+	core-reset-alignment core-reset-alignment-bad core-reset-bench-bad core-reset-seeds-bad sdc-check-bad
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OPTIONS ?=

@@ -41,7 +41,10 @@ R23, ``make view-check``). The kit's extraction rules hold one model, which
 the sign-off also reads at every corner, so the three parasitics files are
 the same extraction. The constraint files are the project's constraints as
 the layout resolves them: each port budget names the register that the
-budget counts from, so the files need no helper script.
+budget counts from, so the files need no helper script. Each is written in
+a session that reads that mode's constraints alone, and the hand-off checks
+that its false and multicycle paths, max and min delays and case values are
+those of the committed file it stands for (``make sdc-check-<level>``).
 
 From release 1.4 one layout of each level is sold in two speed grades:
 ``clk_core`` at 1.0 GHz and at 1.1 GHz (909 ps), with ``clk_inj``, the

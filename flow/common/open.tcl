@@ -62,8 +62,13 @@ set dbu [$block getDefUnits]
 # Constraints
 # The layout is built and repaired for the 1.1 GHz speed grade. The 1.0 GHz
 # grade is judged on the same layout, with its own constraints.
+# A session that writes a mode's constraints sets own_constraints and reads
+# that mode's files alone: read_sdc adds to what is loaded, so exceptions of
+# another mode that the mode's own files do not name would stay.
 set func_sdc constraints/${level}_1100.func.sdc
-read_sdc $func_sdc
+if {![info exists own_constraints]} {
+    read_sdc $func_sdc
+}
 source $platform_dir/setRC.tcl
 if {$level eq "flow_exporter"} {
     # The platform gives the supply mesh's layers no resistance, which stops

@@ -15,7 +15,8 @@ set memory_lefs [lmap name $memory_masters { string cat $platform_dir/lef/$name.
 # The memories have one typical view, which serves every corner.
 set memory_libs [lmap name $memory_masters { string cat $platform_dir/lib/NLDM/$name.lib }]
 
-# slow: SS 0.63 V 100 C, typical: TT 0.70 V 0 C, fast: FF 0.77 V 25 C
+# slow: SS 0.63 V 100 C, typical: TT 0.70 V 25 C, fast: FF 0.77 V 0 C, as the
+# Liberty files give them (nom_voltage, nom_temperature)
 set corner_tags {slow SS typical TT fast FF}
 
 proc cell_libs {corner} {

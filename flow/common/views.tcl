@@ -1,11 +1,13 @@
 # Abstract, timing view and constraints of a routed level, one corner and
 # one mode a session, from its extracted parasitics
 
+set own_constraints 1
 source flow/common/open.tcl
 
 # A session holds one corner only: with more, the fast view takes the slow
-# clock-to-output and hides hold at the level above. The constraints are read
-# again once the wires are in, so that port budgets count from this tree.
+# clock-to-output and hides hold at the level above. The mode's constraints
+# are the only ones read, once the wires are in, so that port budgets count
+# from this tree.
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
