@@ -154,6 +154,25 @@ $(TOP_VIEWS_DIR_1100)/flow_exporter_slow.lib $(TOP_VIEWS_DIR_1100)/flow_exporter
 $(TOP_VIEWS_DIR_1100)/flow_exporter_%.lib: $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef $(SLICE_VIEWS_1100)/export_slice_%.lib $(STAMP_top_views)
 	$(call pnr_stage,flow_exporter,$(basename $@),$(TOP_ROUTED_1100) CORNER=$* SDC=constraints/flow_exporter_1100.func.sdc,flow/common/views.tcl)
 
+# Each mode's constraints as its committed files alone give them, on the
+# routed level: the reference for the check of the constraints written with
+# the views (scripts/sdc_exceptions.py in the Makefile)
+SDC_REFERENCE := $(PNR_BUILD)/sdc_reference
+STAMP_sdc_reference := $(call stamp,sdc-reference,$(PNR_OPEN) flow/common/mode_sdc.tcl \
+	flow/export_slice/settings.tcl flow/flow_exporter/settings.tcl $(wildcard constraints/*.sdc))
+$(SDC_REFERENCE)/export_slice%.sdc: constraints/export_slice%.sdc $(SLICE_PNR)/9_final.odb $(STAMP_sdc_reference)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$(SLICE_PNR)/9_final.odb NO_PORT_DRIVERS=1 SDC=$< SDC_OUT=$@,flow/common/mode_sdc.tcl)
+$(SDC_REFERENCE)/flow_exporter%.sdc: constraints/flow_exporter%.sdc $(TOP_PNR)/9_final.odb $(SLICE_LIB_1100) $(STAMP_sdc_reference)
+	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$(TOP_PNR)/9_final.odb NO_PORT_DRIVERS=1 $(TOP_VIEWS) SDC=$< SDC_OUT=$@,flow/common/mode_sdc.tcl)
+
+# Bad case on the placed slice: a session that reads the functional
+# constraints and then the shift mode's writes what the views once did
+SDC_CASES := $(PNR_BUILD)/cases/sdc_exceptions
+$(SDC_CASES)/shift_over_func.sdc: $(SLICE_PNR)/5_stitch.odb $(STAMP_sdc_reference)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< NO_PORT_DRIVERS=1 SDC="constraints/export_slice_1100.func.sdc constraints/export_slice.shift.sdc" SDC_OUT=$@,flow/common/mode_sdc.tcl)
+$(SDC_CASES)/shift.sdc: $(SLICE_PNR)/5_stitch.odb $(STAMP_sdc_reference)
+	$(call pnr_stage,export_slice,$(basename $@),IN_DB=$< NO_PORT_DRIVERS=1 SDC=constraints/export_slice.shift.sdc SDC_OUT=$@,flow/common/mode_sdc.tcl)
+
 # Placed-design gate on the stitched layout, which reads the stitch log for
 # constraints that matched nothing
 $(SLICE_PNR)/check_place.log: $(SLICE_PNR)/5_stitch.odb $(STAMP_slice_check)
