@@ -23,7 +23,8 @@ Top-level ports
 
 ``flow_exporter`` has the following ports. Every wide interface is on the
 north edge, west to east in the order of this table, each bus bit 0 first.
-Clock, reset and scan ports are on the south edge.
+Both clocks enter at the middle of the north edge on M7. Resets,
+``scan_en`` and the scan chains are on the south edge.
 
 =================== ===== ===== ========= ==========================================
 Port                Dir   Width Clock     Function
@@ -90,8 +91,9 @@ written with a correct length. Validity is judged when the slice reaches the
 record in the order in which it takes words (see How a slice takes words).
 
 A word is accepted and then dropped, with no other effect, in the cases
-below. A word that the top drops leaves its stream's skid buffer in its
-turn and uses no slice credit. A word that a slice drops uses a credit and
+below. A word that the top drops leaves its stream's skid buffer in the
+cycle after it reaches the head, as a word that a slice takes at once does,
+and uses no slice credit. A word that a slice drops uses a credit and
 waits its turn in the slice like any other word.
 
 .. list-table::
@@ -183,14 +185,16 @@ which the commit closes. A record taken after it goes into a message with
 the new header. A record to a collector that has no header yet is dropped
 if the slice takes it before the first commit.
 
-An export-time packet is handled at the top, in stream 0's order. The new
-value reaches every slice at the same edge, three cycles after the packet
-was accepted (when no earlier word of stream 0 was still waiting). Each
-message takes the export time when its drain starts, and keeps it, also
-when an inject reset makes it start again. The start of a drain cannot be
-seen at the ports. A message that holds any record accepted after the
-packet carries the new value or a later one. A message that holds only
-records accepted before it may carry either.
+An export-time packet is handled at the top, in stream 0's order. It leaves
+stream 0's skid buffer in the cycle after it reaches the head, as a word
+that a slice takes at once does. The new value reaches every slice at the
+same edge, two edges after the packet leaves stream 0's skid buffer, which
+is three edges after its acceptance when no earlier word of stream 0 is
+waiting. Each message takes the export time when its drain starts, and keeps
+it, also when an inject reset makes it start again. The start of a drain
+cannot be seen at the ports. A message that holds any record accepted after
+the packet left the skid buffer carries the new value or a later one. A
+message that holds only records accepted before that may carry either.
 
 The exported message
 --------------------
@@ -249,8 +253,15 @@ Closing a message
 
 Each collector has two halves of buffer, so one message can fill while the
 previous one drains. A half is busy from the close of its message until the
-drain has written the message into the export queue. A collector's open
-message is closed when
+drain has written the message into the export queue. The slice's one drain
+takes the closed messages of both collectors in closing order. While the
+export queue has room, a message of *n* words whose drain starts at once
+keeps its half busy for 2*n* + 15 core cycles from the close, and for up to
+about 2*n* + 20 while records go into the slice's buffer meanwhile. Records
+of 32 bytes sent back to back to one collector therefore go in at about 0.35
+records a core cycle, a message of 30 records every 86 core cycles, because
+each close waits for the previous drain. A collector's open message is
+closed when
 
 * the next record to it would not fit in 1,024 bytes (with its set header,
   if it needs one),
@@ -263,12 +274,19 @@ A message with no record is never sent.
 
 Every close needs the collector's other half free. While that half is busy:
 
-* A record that fits is added to the open message as usual.
-* A record that may not fit waits in the slice, with every word behind it,
-  until the other half is free. It then closes the message and opens the
-  next one, or joins the open message if it fits after all. The check is
-  made before the lengths of the collector's records of the two previous
-  cycles are known, so a record can wait although it fits.
+* A record that may not fit, or that takes the extra cycle (see Sets)
+  while the open message could already hold four sets, waits in the slice,
+  with every word behind it, until the other half is free. It then closes
+  the message and opens the next one, or joins the open message if it fits
+  after all. The check is made before the template ID of the record and the
+  lengths of the collector's records of the two previous cycles are known,
+  so a record can wait although it fits. The record waits when the open
+  message's bytes, plus 32 for each record and 4 for each extra cycle of
+  the collector's words in the two slice cycles before, plus 32 for the
+  record (36 with its extra cycle), would exceed 1,024, or when the set
+  count, plus one for each extra cycle in those two cycles and one for the
+  record's own, would exceed four.
+* Any other record is added to the open message as usual.
 * A flush waits. A record to the same collector that the slice takes after
   the flush waits behind it, with every word behind it, and goes into the
   next message. Words ahead of such a record, to the other collector for
@@ -301,25 +319,27 @@ tick. The timer of a message whose last record was added at restart edge
 collector's next restart. The longest timeout, 65,535 ticks, is about 67 ms at 1.0 GHz.
 
 The next record to the collector, taken in the cycle after its acceptance
-with no word waiting in the slice, joins the open message if it is
-accepted at the expiry edge minus 4 or earlier. Accepted at the expiry edge
-minus 3 or later, it finds the message closed and opens the next one. Each
-cycle that it waits to be taken moves its last joining edge one edge
-earlier. The collector's other half still draining delays the timer's
-close (see above), and so does a close of the other collector of the slice
-in the same cycle. So does a slot in cycle 6 that may close a message: the
-set-header cycle of a record to either collector of the slice, or a record
-to a collector whose open message holds more than 960 bytes, its header
-and set headers included. For a record taken in the cycle after its
-acceptance at edge *A*, that slot is in cycle 6 from edge *A* + 5 to
-*A* + 6. A record with a set header to such a message holds two cycles,
-the set-header cycle first. Each
-cycle that such a slot holds the close moves the last joining edge one
-edge later. When both collectors of a slice expire at the same tick
-edge and both can close, collector 0 closes first and collector 1 one
-cycle later, so a record to collector 1 then still joins if accepted at the
-expiry edge minus 3, and collector 0's message leaves first. For a timeout
-of one tick:
+with no word waiting in the slice, joins the open message if it is accepted
+at the expiry edge minus 4 or earlier. Accepted at the expiry edge minus 3
+or later, it finds the message closed and opens the next one. Each cycle
+that it waits to be taken moves its last joining edge one edge earlier. The
+collector's other half still draining delays the timer's close (see above),
+and so does a close of the other collector of the slice in the same cycle.
+So does a slot in cycle 6 that may close a message: the set-header cycle of
+a record to either collector of the slice, or a record to a collector whose
+open message holds more than 960 bytes, its header and set headers included.
+For a record taken in the cycle after its acceptance at edge *A*, that slot
+is in cycle 6 from edge *A* + 5 to *A* + 6. An expired timer closes the
+message in the cycle that starts at the expiry edge, so a slot holds the
+close when it is in cycle 6 in that cycle (for a record taken in the cycle
+after its acceptance, one accepted at the expiry edge minus 5). A record
+with a set header to such a message holds two cycles, the set-header cycle
+first. Each cycle that such a slot holds the close moves the last joining
+edge one edge later. When both collectors of a slice expire at the same tick
+edge and both can close, collector 0 closes first and collector 1 one cycle
+later, so a record to collector 1 then still joins if accepted at the expiry
+edge minus 3, and collector 0's message leaves first. For a timeout of one
+tick:
 
 ============================== ============ ============ ======================
 Previous record accepted       Restart edge Expiry edge  Next record joins up
@@ -348,8 +368,12 @@ queue, a few inject cycles after the drain wrote it, since the announcement
 crosses from the core clock. The arbiter grants whole messages, never
 interleaved, in round robin among the slices that have an announced message.
 It takes the first such slice counting up from the slice it granted last,
-and after an inject reset it counts from slice 0, so slice 1 comes first. A
-slice's messages leave in the order in which its collectors closed them.
+and after an inject reset it counts from slice 0, so slice 1 comes first.
+The next grant follows the last credit of the previous message, and credits
+are sent while the arbiter's output FIFO of 11 words has room, so while
+``exp_ready`` is low, messages shorter than that are granted as they are
+announced. A slice's messages leave in the order in which its collectors
+closed them.
 
 Because the announcement crosses clocks, which of two slices counts as
 waiting first is not fixed at the ports when their messages complete within
@@ -371,8 +395,8 @@ Each slice takes at most one word a cycle from the four streams, and only
 while it holds a credit. It has eight, one for each entry of its input FIFO.
 Among the streams whose head word goes to it, it takes the first counting up
 from the stream it took last. After a core reset stream 0 counts as taken
-last, so stream 1 comes first. A word accepted at an edge can be taken in the
-cycle after that edge.
+last, so stream 1 comes first. A word accepted at an edge can be taken in
+the cycle after that edge.
 
 The slice then acts on its words strictly in the order it took them, one a
 cycle. A word that has to wait holds every word behind it, whatever their
@@ -380,7 +404,10 @@ collector, and once the slice's eight credits are used up the streams' words
 for it wait too. The waits are those given under Configuration packets and
 Closing a message, and three short ones for records. A record waits one
 cycle after a template write, takes a second cycle for a set header, and
-moves only every other cycle while the drain reads the message buffer. Credits run out only when the slice falls
+moves only every other cycle while the drain reads the message buffer. A
+credit can be used again for the take six edges after its word's take when
+the slice acts on the word at once, and one edge later for each cycle that
+the word waits in the slice. Credits run out only when the slice falls
 behind, so while it keeps up, a word at the head of its stream is taken in
 the cycle after it was accepted, or after the words of the streams ahead of
 it in the round robin.
@@ -457,8 +484,10 @@ Order and outcomes where requests meet
    * - Timeout while the collector's other half drains
      - The close waits. A record that comes first joins the open message.
    * - Both halves busy
-     - Records that fit are added. A record that may not fit waits, with the
-       slice's input behind it, until the drain frees a half.
+     - A record that may not fit, or that takes the extra cycle while the
+       message could hold four sets, waits (see Closing a message), with the
+       slice's input behind it, until the drain frees a half. Other records
+       are added.
    * - Export queue full
      - The drain waits and its half stays busy. Records then wait as above,
        and ``rec<n>_ready`` falls for the streams whose head word goes to
@@ -564,6 +593,12 @@ Port               Dir   Width Clock     Function
 The top may send a word only while it holds a credit for the slice. It
 starts with 8 credits, one for each entry of the slice's input FIFO, and gets
 one back with each ``rec_credit`` pulse.
+
+The top holds ``rst_core`` and ``rst_inj`` high for at least 21 cycles of
+their clock and raises ``rec_valid`` no earlier than the fifth core cycle
+after ``rst_core`` falls; a slice used alone needs the same. At the slice's
+ports, a tick falls on every 1,024th core edge after the first edge at
+which ``rst_core`` is low.
 
 A slice announces each complete message once with ``queue_pending`` and its
 length, while it holds an announcement credit. It starts with 4, one for

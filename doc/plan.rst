@@ -93,9 +93,11 @@ collector *c* is held while any of these is true:
 * a flush of *c* is waiting;
 * *c*'s other half is not free and the record might close *c*'s message:
   the committed byte count of *c*, plus 32 bytes for each record slot and
-  4 for each set-header slot of *c* in cycles 5 and 6, plus 36 for this
-  record, would exceed 1,024, or *c*'s set count plus those slots would
-  exceed 4;
+  4 for each set-header slot of *c* in cycles 5 and 6, plus 32 for this
+  record (36 when it is issued with a set-header slot), would exceed 1,024,
+  or *c*'s set count, plus those set-header slots and this record's own,
+  would exceed 4. The record's template ID is read only in cycle 5, so its
+  own set-header slot counts as a new set;
 * the drain is reading and this is an odd cycle (see the message buffer);
 * a template was written in the previous cycle.
 
@@ -469,7 +471,7 @@ draws there has two rows on a pad as tall as the bar (96 nm), which is
 legal only where the memory's own layout merges with it, because M4.W.3
 forbids a height that is an even multiple of 24 nm. The slice's GDS must be
 clean without the memory's layout under it (R26). The top adds M8 and M9 straps over the whole die (each net's M8,
-1.2 um wide, every 10.8 um; its M9, 2.0 um wide, every 5.4 um), with via
+1.2 um wide, every 10.8 um; its M9, 1.7 um wide, every 5.4 um), with via
 stacks down to the slices' M6 pins and the band's M6 straps. Macro power for the analysis is the specification's
 estimate: 3 mW for each 256x128, 1.5 mW for each 64x64 and 0.5 mW for each
 32x46.
