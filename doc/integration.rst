@@ -216,15 +216,19 @@ the outcome edge by edge.
 Scan
 ----
 
-Every chain is a plain shift register between its ports, with one
-inversion per flop. ``scan_en`` high selects shift on every flop and opens
-every clock gate. Shift runs at 200 MHz on each clock; the shift mode's
-constraints are ``<level>.shift.sdc``. Chains 0 to 71 pass straight
-through to the slices, nine a slice (eight on ``clk_core``, one on
-``clk_inj``); chains 72 to 75 are the top's own on ``clk_core`` and 76 and
-77 on ``clk_inj``. A ``scan_en`` edge reaches its latest load 1,333.6 ps
-after the pin at SS (run R19), so the tester should allow one shift cycle
-after changing it.
+Every chain is a plain shift register between its ports, with one inversion
+per flop. ``scan_en`` high selects shift on every flop and opens every clock
+gate. Shift runs at 200 MHz on each clock; the shift mode's constraints are
+``<level>.shift.sdc``. Chains 0 to 71 pass straight through to the slices,
+nine a slice (eight on ``clk_core``, one on ``clk_inj``); chains 72 to 75
+are the top's own on ``clk_core`` and 76 and 77 on ``clk_inj``. A
+``scan_en`` edge reaches its latest load 1,333.6 ps after the pin at SS (run
+R19), so the tester should allow one shift cycle after changing it. The
+timing views hold the functional mode only, in which the scan inputs have no
+setup check, so each ``scan_in`` pin has a hold arc and no setup arc. A chip
+that times shift mode with the views must hold the scan inputs to the shift
+constraints' budget itself, which lets them arrive up to 1.5 ns (top) or 2.0
+ns (slice) into the 5 ns shift cycle, counted as the other port budgets are.
 
 Cell list
 ---------
@@ -241,8 +245,9 @@ holds its report for each netlist of each level:
 ================= =========== ====== ====== ========= =====
 SLVT share        Synthesized Placed Routed After ECO Final
 ================= =========== ====== ====== ========= =====
-``export_slice``  2.3%        6.2%   4.8%   4.8%      4.8%
-``flow_exporter`` 0.8%        1.9%   2.8%   2.8%      2.8%
+``export_slice``  2.5%        6.3%   6.3%   6.3%      6.3%
+``flow_exporter`` 0.8%        3.6%   8.9%   8.9%      8.9%
 ================= =========== ====== ====== ========= =====
 
-Every one of them holds 0 unapproved instances (run R23).
+Every one of them holds 0 unapproved instances (release 1.4.2's hand-off,
+run R38).

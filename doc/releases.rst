@@ -9,7 +9,9 @@ each with the way it was made.
 =========  ========  =====  ===================================================
 Release    Commit    Run    Content
 =========  ========  =====  ===================================================
-1.4.1      c4f3183 R37    release 1.4's layout signed off at both grades on
+1.4.2      3de45ba   R38    hand-off shift constraints time setup at the scan
+                            ports
+1.4.1      c4f3183   R37    release 1.4's layout signed off at both grades on
                             the corrected core reset testbench
 1.4        da58e56   R36    the 1.1 GHz speed grade
 1.3        c41b0c6   R33    memory clock gates, power at half of release 1.2
@@ -17,6 +19,39 @@ Release    Commit    Run    Content
 1.1        267a904   R29    rule M4.W.3 at the top closed
 1.0        2509420   R24    first release, the top open on M4.W.3
 =========  ========  =====  ===================================================
+
+Release 1.4.2
+-------------
+
+Release 1.4.2 is release 1.4's layout with its hand-off constraints written
+again (run R38, commit 3de45ba). The shift-mode constraints written with
+each level's views kept the functional mode's setup false paths from
+``scan_in`` and to ``scan_out``, because the views session read its mode's
+file on top of the functional one, so they timed no setup at any of the
+top's 156 or the slice's 18 scan ports. Each views session now reads its
+own mode's constraints alone, and the hand-off compares the exceptions of
+every written constraint file with the committed file it stands for
+(``make sdc-check-<level>``), which failed on both shift files of release
+1.4.1 and passes on all six files now. The final DEF and GDS, every timing
+view and abstract, and the functional constraint files are the same bytes
+as release 1.4.1's. All four configurations give SIGNOFF PASS whole and
+with ``--release``, with release 1.4.1's figures.
+
+======================================  =========================  =======================
+Hand-off shift constraints              Release 1.4.1 (20313ad)    Release 1.4.2 (R38)
+======================================  =========================  =======================
+Exceptions, slice / top                 7 / 6                      5 / 4
+Top setup paths from / to scan ports    none / none                6 / 78
+Slice setup paths from / to scan ports  none / none                9 / 9
+Worst scan port setup at SS, top        not timed                  +2,637.8 ps
+Worst scan port setup at SS, slice      not timed                  +2,673.8 ps
+======================================  =========================  =======================
+
+The 1.4.1 column is that release rebuilt from commit 20313ad before R38,
+which gave release 1.4's layout bytes. The scan port figures come from our
+own session on the final layouts with each written shift file. The top's
+chains 0 to 71 end at the slices' pins, whose timing view has no setup arc,
+so only its own six input chains are timed from ``scan_in``.
 
 Release 1.4.1
 -------------

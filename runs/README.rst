@@ -50,3 +50,4 @@ Records
 * ``R35_grade_development.rst``: development builds for the 1.1 GHz grade, and why the top keeps its 1.0 GHz synthesis
 * ``R36_release_1_4.rst``: release 1.4, one layout of each level at 1.0 GHz (SIGNOFF PASS) and 1.1 GHz (open on the locked bench's core_reset run)
 * ``R37_release_1_4_1.rst``: release 1.4.1, release 1.4's layout at SIGNOFF PASS in all four configurations on the corrected core reset testbench
+* ``R38_release_1_4_2.rst``: release 1.4.2, the hand-off's constraints written from each mode's own files and checked against them, all four configurations at SIGNOFF PASS

@@ -71,3 +71,5 @@ R36,da58e56,export_slice,release 1.4: whole sign-off and release at both grades,
 R36,da58e56,flow_exporter,release 1.4: whole sign-off and release at both grades,+104.5 / +13.5,,+13.4,,0,175862 (die),1.0 GHz SIGNOFF PASS (29) and --release PASS (30); 1.1 GHz OPEN (24 passed) and --release FAIL only on the tb/pending rows and levels; 177.11 mW (179.28 at 909 ps); 50539 placed cells; 7839.5 um2
 R37,c4f3183,export_slice,release 1.4.1: whole sign-off and release at both grades on the corrected bench,+122.6 / +31.6,,+13.1,,0,16354 (die),SIGNOFF PASS whole (29 and 28) and --release (30 and 29) at 1.0 and 1.1 GHz; mutants 28/30 and 17/20 at both grades; layout bytes of release 1.4; 831 hold buffers
 R37,c4f3183,flow_exporter,release 1.4.1: whole sign-off and release at both grades on the corrected bench,+104.5 / +13.5,,+13.4,,0,175862 (die),SIGNOFF PASS whole (29 and 29) and --release (30 and 30) at 1.0 and 1.1 GHz; mutants 28/30 and 18/20 at both grades; layout bytes of release 1.4; 6013 hold buffers
+R38,3de45ba,export_slice,release 1.4.2: hand-off constraints written again; whole sign-off and release at both grades,+122.6 / +31.6,,+13.1,,0,16354 (die),SIGNOFF PASS whole (29 and 28) and --release (30 and 29) at 1.0 and 1.1 GHz; layout and timing views bytes of release 1.4.1; shift SDC 5 exceptions (was 7) and scan ports' setup timed
+R38,3de45ba,flow_exporter,release 1.4.2: hand-off constraints written again; whole sign-off and release at both grades,+104.5 / +13.5,,+13.4,,0,175862 (die),SIGNOFF PASS whole (29 and 29) and --release (30 and 30) at 1.0 and 1.1 GHz; layout and timing views bytes of release 1.4.1; shift SDC 4 exceptions (was 6) and scan ports' setup timed
