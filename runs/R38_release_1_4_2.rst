@@ -70,7 +70,7 @@ files of both grades, are the same bytes as those built from 20313ad in
 this session. The written shift files differ only by the two false paths.
 We timed the scan ports' setup with each written shift file on the final
 top and slice with their parasitics, at SS, with
-``scripts/scan_port_setup.tcl`` (a session of our own, outside the flow):
+``flow/common/scan_port_setup.tcl`` (a session of our own, outside the flow):
 
 =====================================  ==============================  ==============================
 Hand-off shift constraints             Release 1.4.1 (20313ad)         Release 1.4.2 (3de45ba)
