@@ -245,8 +245,10 @@ A record takes one extra slice cycle when its template number differs from
 that of the previous record added to the collector, or when it is the
 collector's first record after a reset or after a template write to the
 slice. This cycle places a set header where one is needed and otherwise
-only notes the template. It matters at the ports only for the timeout
-below.
+only notes the template. It holds the words behind the record and their
+credits one cycle (How a slice takes words), counts in whether a record
+waits while the other half is busy (Closing a message) and moves the
+timer's restart and close (Inactivity timeout).
 
 Closing a message
 ~~~~~~~~~~~~~~~~~
@@ -276,16 +278,19 @@ Every close needs the collector's other half free. While that half is busy:
 
 * A record that may not fit, or that takes the extra cycle (see Sets)
   while the open message could already hold four sets, waits in the slice,
-  with every word behind it, until the other half is free. It then closes
-  the message and opens the next one, or joins the open message if it fits
-  after all. The check is made before the template ID of the record and the
-  lengths of the collector's records of the two previous cycles are known,
-  so a record can wait although it fits. The record waits when the open
-  message's bytes, plus 32 for each record and 4 for each extra cycle of
-  the collector's words in the two slice cycles before, plus 32 for the
-  record (36 with its extra cycle), would exceed 1,024, or when the set
-  count, plus one for each extra cycle in those two cycles and one for the
-  record's own, would exceed four.
+  with every word behind it. The check is made before the template ID of
+  the record and the lengths of the collector's records of the two previous
+  cycles are known, so a record can wait although it fits. The record waits
+  while the open message's bytes, plus 32 for each record and 4 for each
+  extra cycle of the collector's words in the two slice cycles before, plus
+  32 for the record (36 with its extra cycle), exceed 1,024, or while the
+  set count, plus one for each extra cycle in those two cycles and one for
+  the record's own, exceeds four. The check is repeated every cycle, so
+  once the records of the two cycles before have been added, the record
+  waits on until the other half is free only if the open message's bytes
+  plus 32 (36 with its extra cycle) exceed 1,024, or its set count plus one
+  for its own extra cycle exceeds four. It then closes the message and
+  opens the next one, or joins the open message if it fits after all.
 * Any other record is added to the open message as usual.
 * A flush waits. A record to the same collector that the slice takes after
   the flush waits behind it, with every word behind it, and goes into the
@@ -308,10 +313,9 @@ on).
 A collector's timer restarts at the edge at which a record is added to it.
 For a record that the slice takes in the cycle after its acceptance, with
 no word waiting in the slice, that is 6 edges after the record was
-accepted, or 7 when the record took the extra cycle of a set header (see
-Sets). Each cycle that the record waits to be taken (behind the round robin
-or an earlier word of its stream) or waits in the slice moves the restart
-one edge later. A timeout of *T* ticks expires at the *T*-th tick edge after the
+accepted, or 7 when the record took the extra cycle (see Sets). Each cycle
+that the record waits to be taken (behind the round robin or an earlier
+word of its stream) or waits in the slice moves the restart one edge later. A timeout of *T* ticks expires at the *T*-th tick edge after the
 restart edge, and a restart that falls on a tick edge does not count that
 tick. The timer of a message whose last record was added at restart edge
 *R* therefore expires between 1,024 (*T* - 1) + 1 and 1,024 *T* edges after
@@ -325,7 +329,7 @@ or later, it finds the message closed and opens the next one. Each cycle
 that it waits to be taken moves its last joining edge one edge earlier. The
 collector's other half still draining delays the timer's close (see above),
 and so does a close of the other collector of the slice in the same cycle.
-So does a slot in cycle 6 that may close a message: the set-header cycle of
+So does a slot in cycle 6 that may close a message: the extra cycle of
 a record to either collector of the slice, or a record to a collector whose
 open message holds more than 960 bytes, its header and set headers included.
 For a record taken in the cycle after its acceptance at edge *A*, that slot
@@ -333,7 +337,7 @@ is in cycle 6 from edge *A* + 5 to *A* + 6. An expired timer closes the
 message in the cycle that starts at the expiry edge, so a slot holds the
 close when it is in cycle 6 in that cycle (for a record taken in the cycle
 after its acceptance, one accepted at the expiry edge minus 5). A record
-with a set header to such a message holds two cycles, the set-header cycle
+with the extra cycle to such a message holds two cycles, the extra cycle
 first. Each cycle that such a slot holds the close moves the last joining
 edge one edge later. When both collectors of a slice expire at the same tick
 edge and both can close, collector 0 closes first and collector 1 one cycle
@@ -348,7 +352,7 @@ at edge                                                  to edge
 1,043                          1,049        1,050        1,046
 1,044                          1,050 (tick) 2,074        2,070
 1,045                          1,051        2,074        2,070
-1,043, with a set header       1,050 (tick) 2,074        2,070
+1,043, with the extra cycle    1,050 (tick) 2,074        2,070
 ============================== ============ ============ ======================
 
 With a timeout of two ticks, each expiry edge of the table is 1,024 edges
@@ -358,7 +362,7 @@ and timeout, and the ticks start again from the end of that reset.
 Releases 1.0 and 1.1 count the timeout in core cycles. There a timeout of
 *T* cycles expires *T* edges after the restart edge, so the next record
 joins if it is accepted at most *T* + 2 edges after the previous record, or
-*T* + 3 after a set header.
+*T* + 3 after a record with the extra cycle.
 
 The export bus
 --------------
@@ -370,10 +374,11 @@ interleaved, in round robin among the slices that have an announced message.
 It takes the first such slice counting up from the slice it granted last,
 and after an inject reset it counts from slice 0, so slice 1 comes first.
 The next grant follows the last credit of the previous message, and credits
-are sent while the arbiter's output FIFO of 11 words has room, so while
-``exp_ready`` is low, messages shorter than that are granted as they are
-announced. A slice's messages leave in the order in which its collectors
-closed them.
+are sent while the arbiter's output FIFO of 11 words has room. A grant comes
+with the message's first credit and so also needs room. While ``exp_ready``
+is low, messages are therefore granted as they are announced only until 11
+words have been credited. A slice's messages leave in the order in which its
+collectors closed them.
 
 Because the announcement crosses clocks, which of two slices counts as
 waiting first is not fixed at the ports when their messages complete within
@@ -403,7 +408,7 @@ cycle. A word that has to wait holds every word behind it, whatever their
 collector, and once the slice's eight credits are used up the streams' words
 for it wait too. The waits are those given under Configuration packets and
 Closing a message, and three short ones for records. A record waits one
-cycle after a template write, takes a second cycle for a set header, and
+cycle after a template write, takes its extra cycle (see Sets), and
 moves only every other cycle while the drain reads the message buffer. A
 credit can be used again for the take six edges after its word's take when
 the slice acts on the word at once, and one edge later for each cycle that
@@ -486,7 +491,11 @@ Order and outcomes where requests meet
    * - Both halves busy
      - A record that may not fit, or that takes the extra cycle while the
        message could hold four sets, waits (see Closing a message), with the
-       slice's input behind it, until the drain frees a half. Other records
+       slice's input behind it, while the check holds. The check is repeated
+       every cycle, so once the records of the two cycles before are added,
+       the record waits on until the drain frees a half only if the open
+       message's bytes plus 32 (36 with its extra cycle) exceed 1,024, or its
+       set count plus one for its own extra cycle exceeds four. Other records
        are added.
    * - Export queue full
      - The drain waits and its half stays busy. Records then wait as above,
@@ -637,16 +646,17 @@ model. The cases where requests meet are checked exactly, as follows.
      - both round-robin orders
    * - Timeout against the next record
      - timer_flush
-     - timeouts of 1 and 2 ticks, the previous record with and without a
-       set header and its restart one edge before, on and one edge after a
+     - timeouts of 1 and 2 ticks, the previous record with and without the
+       extra cycle and its restart one edge before, on and one edge after a
        tick, each with a next record at the expiry edge minus 4 and minus 3
-       that takes a set header cycle of its own in half of the cases, and
+       that takes an extra cycle of its own in half of the cases, and
        the first record after a template write restarting on a tick
    * - Ticks after a core reset in mid-count
      - timer_flush
-     - the windows of a timeout of 1 tick without set headers, after a
-       reset that moves the ticks by about half a tick and loses a running
-       timer, and the first record after the reset restarting on a tick
+     - the windows of a timeout of 1 tick for records without the extra
+       cycle, after a reset that moves the ticks by about half a tick and
+       loses a running timer, and the first record after the reset
+       restarting on a tick
    * - Record taken a cycle late behind the round robin
      - timer_flush
      - two records to the two collectors of a slice accepted at the same
@@ -663,10 +673,10 @@ model. The cases where requests meet are checked exactly, as follows.
    * - Timeout held by a slot of the other collector in cycle 6
      - timer_flush
      - a timeout of 1 tick and a record to the other collector that takes
-       a set header cycle or goes to its message of 961 bytes, at the
+       the extra cycle or goes to its message of 961 bytes, at the
        expiry edge minus 5 with a next record at minus 3 and minus 2, and
        at minus 4 with a next record at minus 3, and as controls the record
-       at minus 5 without a set header cycle or to a message of 960 bytes
+       at minus 5 without the extra cycle or to a message of 960 bytes
    * - Long timeouts
      - timer_flush
      - timeouts of one tick more than each power of two from 1 to 32,768
