@@ -165,6 +165,17 @@ $(SDC_REFERENCE)/export_slice%.sdc: constraints/export_slice%.sdc $(SLICE_PNR)/9
 $(SDC_REFERENCE)/flow_exporter%.sdc: constraints/flow_exporter%.sdc $(TOP_PNR)/9_final.odb $(SLICE_LIB_1100) $(STAMP_sdc_reference)
 	$(call pnr_stage,flow_exporter,$(basename $@),IN_DB=$(TOP_PNR)/9_final.odb NO_PORT_DRIVERS=1 $(TOP_VIEWS) SDC=$< SDC_OUT=$@,flow/common/mode_sdc.tcl)
 
+# Worst setup at the scan ports under each level's written shift constraints,
+# at SS with the parasitics (make scan-port-setup)
+STAMP_scan_setup := $(call stamp,scan-setup,$(PNR_OPEN) flow/common/scan_port_setup.tcl \
+	flow/export_slice/settings.tcl flow/flow_exporter/settings.tcl)
+$(SLICE_VIEWS)/scan_port_setup.log: $(SLICE_VIEWS)/export_slice.shift.sdc $(SLICE_PNR)/9_final.odb $(SLICE_PNR)/9_final.spef \
+		$(STAMP_scan_setup)
+	$(call pnr_stage,export_slice,$(basename $@),$(SLICE_ROUTED) CORNER=slow SDC=$<,flow/common/scan_port_setup.tcl)
+$(TOP_VIEWS_DIR)/scan_port_setup.log: $(TOP_VIEWS_DIR)/flow_exporter.shift.sdc $(TOP_PNR)/9_final.odb $(TOP_PNR)/9_final.spef \
+		$(SLICE_LIB) $(STAMP_scan_setup)
+	$(call pnr_stage,flow_exporter,$(basename $@),$(TOP_ROUTED) CORNER=slow SDC=$<,flow/common/scan_port_setup.tcl)
+
 # Bad case on the placed slice: a session that reads the functional
 # constraints and then the shift mode's writes what the views once did
 SDC_CASES := $(PNR_BUILD)/cases/sdc_exceptions
