@@ -229,6 +229,18 @@ sdc-check-bad: $(SDC_CASES)/shift_over_func.sdc $(SDC_CASES)/shift.sdc
 	grep -q '^  only in the written file (1x): set_false_path -setup -to @ports:scan_out%5B0%5D ' $(SDC_CASES)/bad.txt
 	echo "SDC exceptions check rejects shift constraints read over the functional ones as expected"
 
+# Report, not a check: the number of setup paths from scan_in and to scan_out,
+# and the worst slack, under each level's written shift constraints. It
+# fails when a level's session gives no such figure.
+SCAN_SETUP_LOGS := $(SLICE_VIEWS)/scan_port_setup.log $(TOP_VIEWS_DIR)/scan_port_setup.log
+.PHONY: scan-port-setup
+scan-port-setup: $(SCAN_SETUP_LOGS)
+	for log in $^; do \
+		test $$(grep -cE '^SCAN (inputs|outputs) setup paths [0-9]+ worst -?[0-9.]+$$' $$log) -eq 2 \
+			|| { echo "$$log: no scan port setup figures"; exit 1; }; \
+		grep '^SCAN ' $$log | sed "s|^|$$log: |"; \
+	done
+
 # Port timing table of the integration notes, from the top's views of both
 # grades
 PORT_TABLE_VIEWS := $(foreach folder,$(TOP_VIEWS_DIR) $(TOP_VIEWS_DIR_1100),$(folder)/flow_exporter.func.sdc \

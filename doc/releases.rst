@@ -49,7 +49,8 @@ Worst scan port setup at SS, slice      not timed                  +2,673.8 ps
 
 The 1.4.1 column is that release rebuilt from commit 20313ad before R38,
 which gave release 1.4's layout bytes. The scan port figures come from our
-own session on the final layouts with each written shift file. The top's
+own session on the final layouts with each written shift file
+(``make scan-port-setup``). The top's
 chains 0 to 71 end at the slices' pins, whose timing view has no setup arc,
 so only its own six input chains are timed from ``scan_in``.
 
