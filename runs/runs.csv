@@ -73,3 +73,5 @@ R37,c4f3183,export_slice,release 1.4.1: whole sign-off and release at both grade
 R37,c4f3183,flow_exporter,release 1.4.1: whole sign-off and release at both grades on the corrected bench,+104.5 / +13.5,,+13.4,,0,175862 (die),SIGNOFF PASS whole (29 and 29) and --release (30 and 30) at 1.0 and 1.1 GHz; mutants 28/30 and 18/20 at both grades; layout bytes of release 1.4; 6013 hold buffers
 R38,3de45ba,export_slice,release 1.4.2: hand-off constraints written again; whole sign-off and release at both grades,+122.6 / +31.6,,+13.1,,0,16354 (die),SIGNOFF PASS whole (29 and 28) and --release (30 and 29) at 1.0 and 1.1 GHz; layout and timing views bytes of release 1.4.1; shift SDC 5 exceptions (was 7) and scan ports' setup timed
 R38,3de45ba,flow_exporter,release 1.4.2: hand-off constraints written again; whole sign-off and release at both grades,+104.5 / +13.5,,+13.4,,0,175862 (die),SIGNOFF PASS whole (29 and 29) and --release (30 and 30) at 1.0 and 1.1 GHz; layout and timing views bytes of release 1.4.1; shift SDC 4 exceptions (was 6) and scan ports' setup timed
+R39,11e27b0,export_slice,hand-off and scan ports' setup report from an empty layout,,,,,,16354 (die),make -j2 handoff scan-port-setup PNR_THREADS=8; final DEF and GDS match release_1_4.sha256; 3 constraint checks pass (7/5/7 exceptions); scan ports' setup 9 paths from scan_in (worst +2826.5 ps) and 9 to scan_out (+2673.8 ps) as R38; not signed off again
+R39,11e27b0,flow_exporter,hand-off and scan ports' setup report from an empty layout,,,,,,175862 (die),make -j2 handoff scan-port-setup PNR_THREADS=8; final DEF and GDS match release_1_4.sha256; 3 constraint checks pass (6/4/6 exceptions); scan ports' setup 6 paths from scan_in (worst +3056.7 ps) and 78 to scan_out (+2637.8 ps) as R38; not signed off again
